@@ -1,0 +1,656 @@
+==========================
+Prairie-CMB specification
+==========================
+
+Prairie-CMB combines the outputs of the experts that a token was routed to.
+One instance owns a 64-element slice of the 7,168-wide hidden state, and the
+chip arrays 112 instances in seven rows of sixteen. Each instance is one ASAP7
+hard macro, ``prairie_cmb``, closed at 1.5 GHz at the slow corner.
+
+For every token the instance reads the token's four expert rows from a tile
+buffer, scales each by its FP32 gate weight and sums the four products. The
+result leaves as 64 BF16 values on the north edge. The ports and registers are
+specified in the interface document (Prairie-CMB interface).
+
+Design
+======
+
+Expert outputs are written through the fill port into one of two tile buffers
+while the other is read. A tile buffer holds 32 tokens with four rows each, so
+128 rows of 16 words (64 BF16 values, four to a 64-bit word). Descriptors
+arrive on the west edge, one per token, with four row indices and four gate
+weights. The scheduler reads word ``w`` of all four rows, the lanes scale and
+sum them, and one word of results leaves per cycle. A token slice takes 16
+cycles when no reads collide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - unit
+     - module
+     - job
+   * - descriptor link
+     - ``cmb_desc_link``
+     - west input register, east output register, credit counts
+   * - descriptor queue
+     - ``cmb_desc_queue``
+     - eight entries of tile and last bits, row indices, bank offsets,
+       weights and active-slot mask
+   * - replay scheduler
+     - ``cmb_scheduler``
+     - four word pointers, bank check, grant and replay in one cycle
+   * - bank pair
+     - ``cmb_bank`` (8 copies)
+     - bank ``b`` of both tiles, fill and read address muxes, read data
+       register
+   * - read crossbar
+     - ``cmb_read_xbar``
+     - eight banks to four row slots
+   * - realignment
+     - ``cmb_realign``
+     - one eight-word FIFO per slot, releases word ``w`` when every slot
+       holds it
+   * - weight staging
+     - ``cmb_weight_pipe``
+     - carries a token's weights from the queue head to a copy in each lane
+   * - combine lane
+     - ``cmb_lane`` (``LANES`` copies)
+     - four products, ``(p0+p1)+(p2+p3)``, rounding to BF16
+   * - arithmetic
+     - ``cmb_fp_mul``, ``cmb_fp_add``, ``cmb_bf16_round``
+     - BF16 by FP32 product, FP32 sum, FP32 to BF16
+   * - fill port
+     - ``cmb_fill_port``
+     - input registers, lane to bank routing, tile ownership
+   * - output port
+     - ``cmb_out_port``
+     - output registers on the north edge
+   * - registers
+     - ``cmb_axil_slave``, ``cmb_csr``
+     - AXI4-Lite slave in ``s_axi_aclk``, registers and counters in ``clk``
+   * - wrappers
+     - ``cmb_sram``, ``cmb_clock_gate``, ``cmb_sync``, ``cmb_reset_sync``,
+       ``cmb_cdc_handshake``
+     - SRAM, clock gate, synchronizers, clock-domain handshake
+
+``LANES`` is 4. The RTL also supports 2, at which a word takes two cycles and a
+slice 32. Three lanes give no gain over two with four values to a word.
+
+Data layout and bank mapping
+============================
+
+An SRAM word is 64 bits and holds four BF16 elements, element ``e`` at bits
+``[16e+15:16e]``. Word ``w`` (0 to 15) of a row holds slice elements ``4w`` to
+``4w+3``.
+
+A tile buffer is eight banks of one ``fakeram_256x64`` each, so sixteen SRAMs
+in all. Word ``w`` of row ``r`` is in bank ``(w + r) mod 8`` at address
+``{r[6:0], w[3]}``. Rows whose indices differ modulo 8 never meet in a bank at
+the same word, so only rows that are equal modulo 8 collide. Bank ``b`` of
+tile 0 and bank ``b`` of tile 1 share one ``cmb_bank``, which can write one of
+its SRAMs and read the other in the same cycle.
+
+A fill beat carries four words, each with its own 8-bit address. Word ``j``
+goes to bank ``2j + fill_odd`` of tile ``fill_tile``, so the four banks of a
+beat never clash and each fill word reaches only two bank pairs. Every accepted
+beat writes all four words. A row takes four beats and a tile 512.
+
+The shipped SRAM model ORs a write into the old contents. Sign-off corrects
+that, and our own simulations use an overwriting model.
+
+Arithmetic
+==========
+
+The result is bit-exact to the reference model (``model/cmb_ref.py``), which
+implements exactly these rules.
+
+- A BF16 value is widened exactly to FP32 (its bits shifted left by 16).
+  A subnormal input, BF16 value or FP32 weight (exponent field 0 and mantissa
+  not 0), is flushed to zero of the same sign before use.
+- Each product ``p_s`` is the FP32 product of value and weight, rounded to
+  nearest even. The sum is ``RNE(RNE(p0 + p1) + RNE(p2 + p3))``, every addition
+  rounded to nearest even in FP32.
+- The FP32 sum is rounded to nearest even BF16 to give the result.
+- Underflow is handled after rounding. Each operation rounds to a 24-bit
+  significand as if the exponent range were unbounded below. If the rounded
+  magnitude is below 2\ :sup:`-126`, the result is zero with the sign of the
+  exact result. The BF16 rounding follows the same rule, since BF16 has the
+  same exponent range and its FP32 input is already normal or zero.
+- Overflow in rounding gives infinity of the result's sign.
+- Any NaN operand, infinity times zero and the difference of two infinities
+  give the canonical NaN, FP32 ``0x7FC00000``. A NaN entering the BF16 rounding
+  gives ``0x7FC0``. Payload and sign of a NaN are not propagated.
+- Infinity times a nonzero finite value is infinity with the exclusive-or of
+  the signs. Infinity plus a finite value, and infinity plus infinity of the
+  same sign, give that infinity.
+- A product of zeros has the exclusive-or of the signs. ``x + (-x)`` is +0,
+  ``(+0) + (-0)`` is +0 and ``(-0) + (-0)`` is -0.
+
+A slot is active when its weight's exponent field is not 0, so +0, -0 and
+subnormal weights leave the slot inactive. The queue stores an inactive slot's
+weight as +0 and the read path supplies the value +0 for it, so its product is
+exactly +0. A token with no active slot emits 16 words of +0 (``0x0000`` in
+every element), with ``out_last`` on the last beat.
+
+Tile ownership
+==============
+
+Each tile is either free, and owned by the fill port, or full, and owned by the
+scheduler. Both tiles are free after reset, and ``fill_ready[t]`` is a
+registered copy of "tile ``t`` is free".
+
+- A beat into a free tile is written. A beat with ``fill_last`` makes the tile
+  full, and its own write is done first, so no read of the tile reaches an
+  SRAM before it.
+- A beat into a full tile is dropped, with or without ``fill_last``. Nothing
+  is written, the tile stays full and ``FILL_DROPS`` counts the beat.
+- A tile becomes free again when the token whose descriptor carried
+  ``desc_in_last`` for it has issued its last read. Its reads are all issued
+  by then, and an SRAM captures a read before any later write can reach it.
+- A descriptor at the head of the queue that names a free tile waits, and so
+  do the descriptors behind it, until the tile is full.
+
+Descriptors for a tile that is still being filled can therefore be queued, and
+tile turnover costs no cycles while the fill source starts each tile within
+about 10 cycles of ``fill_ready``. A tile fills in 512 cycles at one beat a
+cycle, and its 32 tokens take at least 512 cycles to read, so such a start
+costs at most those few cycles per tile.
+
+Descriptor link and credits
+===========================
+
+``cmb_desc_link`` has a west input register (edge 0) and an east output
+register (edge 1), so ``desc_out_*`` is ``desc_in_*`` delayed by exactly two
+``clk`` cycles. The link never stalls, because each row relies on every
+instance seeing a token on a known cycle. A descriptor is entered into the
+queue at edge 1. If the queue already holds eight entries, the descriptor is
+dropped, ``DESC_DROPS`` counts it, and it is still forwarded east.
+
+Credits flow west. Each instance keeps two counts of at most eight.
+
+- ``own_count`` holds queue entries freed and not yet credited. It resets to
+  8, and an entry is freed when its token issues its last read.
+- ``nbr_count`` holds credits received from the east and not yet passed on.
+  It resets to 0 and saturates at 8. ``desc_credit_in`` is registered at the
+  east input before it counts.
+
+A credit leaves west (``desc_credit_out``, a registered one-cycle pulse) in a
+cycle where both counts are above zero and the hold-off is over. Both counts
+then decrement, and an arrival or a freed entry in the same cycle is also
+counted. So an instance passes a credit west only when it and every instance
+east of it have a free entry. The last instance of a row has
+``desc_credit_in`` tied high, which fills its neighbour count.
+
+The source starts with no credits, and the row's eight credits reach it only
+after every instance has left reset. This avoids a first token that a
+still-reset instance would miss.
+
+Hold-off after reset
+--------------------
+
+For 128 ``clk`` cycles after the synchronized release of the core reset, no
+credit leaves an instance. Credits received meanwhile are counted, only not
+passed on. Without it, the last instance, whose tied-high input fills its
+neighbour count at once, sends eight credits west within about ten cycles, and
+a neighbour still in reset loses them. The row then never gets its credits.
+
+The row resets as a unit (all instances and the source), and their releases
+must lie within 64 ``clk`` cycles of each other. The earliest instance then
+sends its first credit at least 64 cycles after the latest release, which
+leaves margin for the two-flop synchronizers and the credit register. A core
+reset of one instance alone leaves the row's credits wrong until the next row
+reset.
+
+Replay scheduler
+================
+
+The scheduler serves one token at a time, the queue head. Slot ``s`` (0 to 3)
+has a word pointer ``ptr[s]`` (0 to 16) and a bank offset
+``off[s] = row[s][2:0]``, which is computed when the descriptor is queued and
+not in the decision cycle. Slot ``s`` is active when its weight's exponent
+field is not 0.
+
+Each slot has a realignment FIFO of eight words. ``occ[s]`` counts the words in
+that FIFO plus the words issued and not yet written into it (in flight). The
+slot has room when ``occ[s] < 8``, judged from registered state only, so a
+release in the same cycle does not make room.
+
+In each cycle:
+
+- An active slot requests its bank when ``ptr[s] < 16``, it has room, and
+  ``ptr[s] <= min_active + 3``, where ``min_active`` is the lowest pointer over
+  the active slots (a finished active slot has pointer 16). Its bank is
+  ``(ptr[s][2:0] + off[s]) mod 8`` and its address ``{row[s], ptr[s][3]}``.
+- Each bank grants oldest first, that is the lowest pointer, with ties to the
+  lowest slot. A refused request is simply made again in the next cycle.
+- An inactive slot issues a phantom read whenever ``ptr[s] < 16`` and it has
+  room. The phantom uses no bank, carries +0, and travels the same in-flight
+  pipeline and FIFO, so it counts in ``occ``. Inactive slots take no part in
+  ``min_active`` and have no lead limit.
+- A granted slot, phantom or real, advances its pointer by one.
+
+When all four pointers reach 16 the token has issued its last read. Its queue
+entry is freed (``own_count`` rises), its tile becomes free if its descriptor
+carried ``last``, and the next head may issue from the following cycle. The
+check, grant, pointer update and bank enables are one cycle of logic into
+registers, because an extra decision cycle would cost every instance of a row.
+``REPLAYS`` adds the number of refused requests in each cycle (0 to 3).
+
+The FIFO depth follows from the read latency. A word issued at edge 2 is
+released at edge 6 at the earliest, so a collision-free stream has four words
+outstanding in every slot. The lead of three words adds three more, and eight
+entries cover the seven. Phantom words keep inactive slots paced like active
+ones, so a token without active slots, or a slot at ``LANES = 2``, cannot run
+ahead of the lanes.
+
+Throughput
+----------
+
+A token takes 16 cycles without collisions. Four rows in one bank (rows 0, 8,
+16 and 24) take 19, because each slot starts one cycle behind the one before
+it and the lead rule then lets all four stream. Two rows in one bank (rows 0,
+8, 2 and 4) take 17 for the same reason.
+
+The sustained workload with uniformly random routing must average 18 cycles
+per token or fewer (the specification's limit). We simulated this rule with
+the read latency and eight-word FIFOs in ``model/policy_sim.py`` over 20,000
+tokens with four random rows out of 128. A token took 16.6 cycles on average
+and 19 at most, and the run is recorded in ``runs/policy.rst``. The testbench
+measures the same average on the RTL (``FIGURE cycles_per_token``).
+
+Realignment and lanes
+=====================
+
+A slot has word ``w`` when its FIFO holds it or the crossbar register delivers
+it in this cycle (bypass). Word ``w`` is released when every slot has it, and a
+release and a write in the same cycle are allowed.
+
+At ``LANES = 4`` one word is released per cycle, and lane ``k`` takes element
+``k`` of all four slot words. At ``LANES = 2`` a word is held for two cycles.
+Beat 0 gives the lanes elements 0 and 1, beat 1 gives elements 2 and 3, and the
+word leaves the FIFOs after beat 1.
+
+The token's weights and ``last`` bit leave the queue head when the token starts
+issuing. ``cmb_weight_pipe`` keeps them in a two-record FIFO, which is enough
+because at most eight words per slot are outstanding, fewer than a token's 16.
+They are copied into every lane's weight register when the token's word 0 is
+released. Only these lane copies fan out to the multipliers, so the weights do
+not travel from the west edge to every multiplier.
+
+Pipeline and latency
+====================
+
+Edges count from the edge that captures a descriptor at the west pin, for an
+idle instance and a token without collisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - stage
+   * - 0
+     - west input register
+   * - 1
+     - queue entry written, east output register
+   * - 2
+     - scheduler decision registered (bank enables and addresses, slot valid
+       and bank select)
+   * - 3
+     - SRAM captures the address
+   * - 4
+     - read data register in the bank pair
+   * - 5
+     - crossbar output register, which is the FIFO write port
+   * - 6
+     - realignment release into the lane input registers
+   * - 7 to 9
+     - product (``cmb_fp_mul``)
+   * - 10 to 12
+     - first sums (``cmb_fp_add``)
+   * - 13 to 15
+     - final sum (``cmb_fp_add``)
+   * - 16
+     - BF16 rounding register
+   * - 17
+     - output register (``cmb_out_port``)
+
+The north neighbour samples ``out_valid`` high at edge 18, so the first word
+leaves 18 cycles after the descriptor was sampled, inside the specification's
+limit of 20. The
+bench reports this as ``FIGURE first_word_cycles``. The two spare cycles are
+kept for timing closure.
+
+Clocks and resets
+=================
+
+``clk`` runs at 1.5 GHz (666.667 ps) and ``s_axi_aclk`` at 750 MHz, and the two
+are asynchronous. The AXI4-Lite slave lives in ``s_axi_aclk``. All registers,
+counters and the rest of the core live in ``clk``. A request crosses into
+``clk`` and its answer back through one ``cmb_cdc_handshake`` each way, a
+toggle request and toggle acknowledge with held data (address, write flag,
+data and strobes, then read data and response). So the only crossings are
+synchronizers, resets and qualified data.
+
+Each reset pin is asserted asynchronously and released through
+``cmb_reset_sync``, two flops that are the only asynchronous-reset cells and
+are on no scan chain. Every other flop uses its domain's synchronized reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset.
+
+- ``rst_core`` comes from ``rst_n`` and resets the core.
+- ``rst_axi`` comes from ``s_axi_aresetn`` and resets the slave.
+- The link reset is taken from either pin. ``rst_link_core`` and
+  ``rst_link_axi`` are the OR of both resets, synchronized into ``clk`` and
+  ``s_axi_aclk``. Both assert as soon as either pin is low and clear both
+  halves of both handshakes, so a request or answer in flight is dropped on
+  both sides whichever reset it was.
+- ``core_ready`` is a ``clk`` flag, 0 while ``rst_link_core`` lasts and 1
+  after, synchronized into ``s_axi_aclk`` by a ``cmb_sync`` that
+  ``rst_link_axi`` resets. While it reads 0 the slave answers every access at
+  once with SLVERR and no effect, and an access whose link reset hits while it
+  waits is also answered SLVERR. No access is forwarded until the core is seen
+  ready again.
+
+What each reset alone does:
+
+- A core reset clears the pipeline, queue, counters, credit counts, tile
+  states (both free) and ``CTRL``. While it lasts no credit is sent,
+  descriptors and fill beats are ignored, ``fill_ready`` and ``out_valid`` are
+  low, and accesses get SLVERR with no effect. The row's credits are right
+  again only after a row reset.
+- An AXI4-Lite reset returns the slave to idle and drops any unanswered
+  request on both sides. The core keeps running and keeps its register values.
+
+Minimum reset lengths
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - reset
+     - held low for at least
+     - covers
+   * - ``rst_n``
+     - 32 ``clk`` cycles and 4 ``s_axi_aclk`` cycles
+     - synchronizer, gate enables, deepest gated pipeline, link reset
+   * - ``s_axi_aresetn``
+     - 4 ``s_axi_aclk`` cycles and 8 ``clk`` cycles
+     - slave, both handshake halves
+
+The core length is built up as follows. The synchronizer takes 2 cycles. The
+root gates are held open by enable registers that reset to 1, which takes one
+edge for the register and one for the gate's latch. The deepest gated pipeline,
+from the decision register at edge 2 to the output register at edge 17 plus the
+weight staging, is about 18 stages, and every one of them must be clocked with
+the reset applied so that nothing in flight at assertion leaves after release.
+That makes 22 cycles, and we round up to 32 for margin.
+
+Because ``rst_n`` also asserts the link reset, it must last long enough in
+``s_axi_aclk`` too. One edge clears the handshake half and the ready
+synchronizer, up to one more is lost to the phase between the clocks, and we
+keep two for margin, so 4 cycles. The AXI4-Lite reset needs the same 4
+``s_axi_aclk`` cycles for the slave and its half, and 8 ``clk`` cycles, the
+same time at the nominal ratio, for the link reset on the core side. At the
+nominal clocks 32 ``clk`` cycles (21.3 ns) already exceed 4 ``s_axi_aclk``
+cycles (5.3 ns).
+
+Clock gating
+============
+
+Instances sit idle through attention layers, and an idle instance may draw at
+most 15% of the full-load standard-cell power. Four root gates
+(``cmb_clock_gate``, an ``ICGx2_ASAP7_75t_L`` inside) sit next to the clock
+root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - gate
+     - clocks
+     - enable, registered one cycle ahead
+   * - ``g_lanes``
+     - lane pipelines, weight copies, output stages behind the lane inputs
+     - read path busy or any lane stage valid
+   * - ``g_read``
+     - bank read data registers, crossbar registers, realignment FIFOs
+     - scheduler issuing or words in flight
+   * - ``g_fill``
+     - fill stage behind the fill input registers
+     - fill input register valid
+   * - ``g_queue``
+     - queue entry storage
+     - west input register valid
+
+Every enable comes from a register on the free-running clock, one cycle ahead
+of the gated stage's first capture, because a port cannot reach a gate near
+the root in time. Every enable register resets to 1, so the gates are open
+while the core reset lasts and the gated flops see it. The test enable of every
+gate is ``scan_en``. The port input registers, descriptor link, scheduler
+control, tile states, registers and SRAM clock pins stay on the free clock, and
+an idle SRAM has ``ce_in`` low. Synthesis may add enable gates below the root
+gates.
+
+Scan
+====
+
+Every flop but the two reset synchronizers is on a scan chain. Sixteen chains
+run in ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one in
+``s_axi_aclk`` (``scan_in[16]`` to ``scan_out[16]``), with lengths balanced
+within each clock. ``scan_en`` is the shift enable and the test enable of every
+clock gate, so gated flops shift like the others. The ``shift`` mode runs both
+clocks at 200 MHz (5 ns) with ``scan_en`` high.
+
+A chain stays in one clock. The gated branches of ``clk`` come from the same
+root as the free branch and are transparent in shift, so no chain needs a
+lockup latch. A chain that had to change clock would get a lockup latch at that
+point. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low. The
+layout flow swaps the flops for scan flops after the floorplan and stitches the
+chains by location after a first global placement.
+
+Floorplan
+=========
+
+Size
+----
+
+The outline is sized from the estimate and derived again from the synthesized
+area at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - area
+   * - standard cells, 80,000 at about 0.11 um\ :sup:`2`
+     - 8,800 um\ :sup:`2`
+   * - SRAMs, 16 of 16.72 by 42.0 um
+     - 11,236 um\ :sup:`2`
+   * - total
+     - 20,036 um\ :sup:`2`
+   * - die at 63% utilization
+     - 31,803 um\ :sup:`2`
+
+With the height exactly 1.25 times the width, the width is
+``sqrt(31,803 / 1.25)``, so the die is about 159.5 um by 199.4 um. The
+floorplan script rounds this to the placement grid.
+
+Placement
+---------
+
+- The SRAMs stand upright in two columns, banks 0 to 3 against the west edge
+  and banks 4 to 7 against the east edge, with banks 0 and 4 at the south end.
+  Each column is four bank pairs stacked, 168 um tall, against the north side
+  of the core.
+- In each pair tile 0 is mirrored (``MY``) and tile 1 unmirrored (``R0``), so
+  the SRAM pins, which lie along one long edge, of both face a shared channel
+  that holds that ``cmb_bank``. The channel is 17.28 um wide. After the 1.08 um
+  keep-out on each side its rows are still longer than 14 um, which the tap
+  insertion needs. A column is then about 50.7 um wide.
+- The band of about 29 um under each column takes the fill pins and input
+  registers. Fill words 0 and 1 enter under the west column and words 2 and 3
+  under the east column, matching the banks they write.
+- The centre column holds, from south to north, the fill control, AXI4-Lite
+  logic and clock root, then the queue and scheduler on its west side, then
+  the crossbar and realignment, and the lanes under the output pins.
+
+Descriptor pins
+---------------
+
+The west and east descriptor pins are on M6 at identical y offsets, each west
+pin level with its east twin, so two abutted instances join with no wire
+between them. The wires cross the SRAM columns on M6 (about 54 um with the
+core margin and keep-out), on tracks clear of the M6 straps, and are buffered and registered at
+the columns' inner edges. Every other port has a buffer and a register next to
+its pin, on M5 along the south and north edges.
+
+Power grid
+==========
+
+- M1 and M2 rails follow the standard-cell rows.
+- M5 straps run north to south over the whole block. Over the SRAMs they land
+  on the SRAMs' M4 supply pins, which run across the full width of each macro.
+- M6 straps run east to west and tie the M5 straps to M7.
+- M7 straps run north to south and are the block's supply pins, ``VDD`` and
+  ``VSS``. The chip's M8 and M9 grid lands on them.
+
+Signals use M1 to M7 only. Static IR drop is at most 3% on each rail, measured
+from the M7 pins with each SRAM taken at 2 mW at full rate. The sixteen SRAMs
+alone draw 32 mW, about 46 mA at 0.7 V. The drop in the chip's grid above adds
+to the block's, so the chip must plan its own share of the limit.
+
+Timing budgets
+==============
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the registers, so a port's
+budget inside the block is the period less the outside delay, the 20 ps setup
+uncertainty and the register's own time. A scan flop at the slow corner (LVT)
+needs about 45 ps of setup and gives its output about 70 ps after the clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - path
+     - outside
+     - left inside
+   * - west or east input to register
+     - 333 ps
+     - 269 ps for the pin buffer, the M6 crossing and the register's clock
+       lateness against the mean
+   * - register to west or east output
+     - 333 ps
+     - 244 ps for the crossing and the output buffer
+   * - fill input to register
+     - 333 ps
+     - 269 ps, with the register next to the pin
+   * - register to ``fill_ready``
+     - 333 ps
+     - 244 ps
+   * - register to north output
+     - 300 ps
+     - 277 ps
+   * - AXI4-Lite input to register
+     - 666.7 ps
+     - about 600 ps
+   * - register to AXI4-Lite output
+     - 666.7 ps
+     - about 575 ps
+
+The west and east budgets of two abutted instances add up to one period, so the
+link between them closes if both clock trees meet their insertion-delay target
+and the chip delivers the clock to both with equal latency. Inputs have a
+minimum delay of 0, so a pin-to-register path needs a delay of at least the
+hold time, the 8 ps hold uncertainty and the register's clock lateness against
+the mean (up to half the 60 ps skew). The M6 crossing gives that on the west and
+east edges, elsewhere the router adds hold buffers.
+
+Insertion delay
+---------------
+
+The core clock's insertion delay is at most 380 ps at the slow corner, and the
+root gates share it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - segment
+     - budget
+   * - ``clk`` pin to the root gates
+     - 20 ps
+   * - root gate (``ICGx2``)
+     - 40 ps
+   * - gate output to leaf
+     - 320 ps
+
+Ungated branches take the same path with a buffer in place of the gate, so
+gated and free leaves balance within the 60 ps skew limit. The enable registers
+are leaves (up to 380 ps), while a gate sees the clock at about 20 ps. An
+enable path therefore has 666.7 + 20 - 380 - 70 - 45 - 20, about 170 ps, for
+its wire, and the enable registers are placed next to the clock root.
+
+SRAM and decision paths
+-----------------------
+
+The SRAM figures below rest on the kit's typical-only SRAM model, with no view
+at the slow or fast corner, and are estimates. The constraints add 10% to the
+SRAM's own delays and checks for this reason.
+
+- Read data leaves ``rd_out`` 218 ps after the SRAM clock, 240 ps with the
+  margin. The read data register sits in the channel beside the pins and has
+  about 360 ps left for the tile mux and the wire.
+- Address, enable and write data need 50 ps of setup and 50 ps of hold. The
+  decision register that drives a bank's address has about 520 ps to reach the
+  pins, so it can sit next to the scheduler. Where it ends up close to the
+  pins, its fast-corner clock-to-output does not cover the 50 ps hold, and hold
+  buffers are added.
+- The scheduler's decision (requests, arbitration of every bank, pointer
+  update, bank enables) has about 530 ps from register to register. That is
+  the path the one-cycle decision rule makes critical, so the decision
+  registers are placed with the scheduler.
+
+Verification
+============
+
+- The reference model writes the vectors in ``tests/cases/`` that the bench
+  reads, and the bench compares every result bit for bit.
+- The bench asserts the arbiter properties of the reference text on formal
+  verification of arbiters (sections on mutual exclusion, deadlock freedom and
+  fairness). A bank grants at most one read per cycle (``a_one_read``), never
+  grants without a request (``a_grant_req``), and refuses a request in at most
+  three consecutive cycles (``a_bound``), the last while the source honours its
+  credits and the queue never overflows. The same properties are proved on
+  ``cmb_scheduler`` with SBY (``make formal``).
+- The bench runs, the design review table and the runs that cover each finding
+  are listed in the design review document (Prairie-CMB design review).
+
+Model checking
+--------------
+
+The credit link and the replay scheduler are model-checked in Murphi before
+their RTL, at the smallest size at which requests collide. ``make model`` runs
+both with Rumur. A message that a state does not expect is an error in both
+models, and both check ownership, data, order and freedom from deadlock.
+
+- The credit link model has a source and two instances with a queue depth of
+  two, and releases their resets in any order within a scaled skew window,
+  with a scaled hold-off. It checks that no descriptor or credit reaches a
+  block in a state that cannot take it, that credits are conserved, that every
+  descriptor reaches both instances in order, and that the row never hangs.
+- The replay scheduler model steps cycle by cycle with two slots, two banks
+  and short rows, the lead rule, the realignment FIFO with its room count and
+  the read latency, and only the stalls and bypasses stated above. It checks
+  that a bank serves at most one read a cycle, that every word is read once
+  and released in order, and that every token completes.
+
+The models leave out the full queue depth, the four slots and eight banks, the
+16-word rows, the arithmetic and the fill port. Each model file records its
+results and the choices made in writing it, and each counterexample becomes a
+bench test.
