@@ -1,0 +1,61 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/settings.tcl
+load_stage 3_place
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC* *_SRAM}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ROOT CLOCK GATES
+# The four gates stand in a row just north of the clk pin, so they take almost none of the insertion budget.
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set pin_box [$clock_pin getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {$core_margin + 2.0}]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set offset [expr {-1.5 * [llength $gates] / 2.0}]
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+  $gate setLocation [expr {round(($root_x + $offset) * $dbu)}] [expr {round($root_y * $dbu)}]
+  $gate setPlacementStatus PLACED
+  set offset [expr {$offset + 1.5}]
+}
+detailed_placement
+foreach gate $gates {
+  $gate setPlacementStatus FIRM
+}
+
+# CLOCK TREE
+# Clock wires are estimated on M5, where the tree's trunks run.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+
+# TIMING AFTER THE TREE
+# Port budgets follow the tree's mean arrival, so the constraints are read again with the tree built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -clock clk > $build/4_cts_latency.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end > $build/4_cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format end > $build/4_cts_hold.rpt
+
+save_stage 4_cts

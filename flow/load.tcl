@@ -1,0 +1,50 @@
+# LIBRARIES AND CORNERS
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+set build $::env(FLOW_BUILD)
+
+proc corner_libs {corner} {
+  global lib_dir
+  set libs {}
+  foreach vt {LVT SLVT RVT} {
+    foreach group {AO OA SIMPLE} {
+      lappend libs $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  lappend libs $lib_dir/fakeram_256x64.lib
+  return $libs
+}
+
+define_corners slow fast
+foreach lib [corner_libs SS] {
+  read_liberty -corner slow $lib
+}
+foreach lib [corner_libs FF] {
+  read_liberty -corner fast $lib
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+
+proc load_stage {name} {
+  global build
+  read_db $build/$name.odb
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+  write_def $build/$name.def
+}
+
+proc read_constraints {} {
+  global platform
+  set ::clock_tree_built [expr {[info exists ::clock_tree_built] ? $::clock_tree_built : 0}]
+  read_sdc $::env(FLOW_SDC)
+  source $platform/setRC.tcl
+}

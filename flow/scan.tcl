@@ -1,0 +1,179 @@
+# SCAN FLOP SWAP
+# Each DFFHQN becomes the SDFH of the same drive and threshold; both have only QN, so chains invert at every stage.
+proc swap_scan_flops {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set scan_enable [$block findNet scan_en]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} $master_name -> drive flavor]} {
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_${flavor}]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      lappend nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    foreach {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped"
+}
+
+# CLOCK OF A REGISTER
+# Walks from a clock pin back through buffers, inverters and clock gates to the clock port.
+proc clock_port_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|CKBUF|HB)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# SYNCHRONIZER PAIRS
+# A first stage is followed in its chain by the stage that it feeds, so its output never drives anything else.
+proc synchronizer_next {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set load [lindex $loads 0]
+  set next [$load getInst]
+  if {[[$load getMTerm] getName] eq "D" && [string match SDFH* [[$next getMaster] getName]]} {
+    return $next
+  }
+  return ""
+}
+
+# CHAIN STITCHING
+# Registers of each clock are cut into vertical stripes of equal count, one chain per stripe,
+# running north on the stripe's west half and back south on its east half, so both ends sit near the south pins.
+proc stitch_scan_chains {chain_clocks} {
+  set block [ord::get_db_block]
+  set by_clock [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [clock_port_of [$inst findITerm CLK]]
+    if {$clock eq ""} {
+      error "scan: no clock port found for [$inst getName]"
+    }
+    set box [$inst getBBox]
+    dict lappend by_clock $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  set followers [dict create]
+  foreach clock [dict keys $by_clock] {
+    foreach entry [dict get $by_clock $clock] {
+      set inst [lindex $entry 0]
+      set next [synchronizer_next $inst]
+      if {$next ne "" && [dict exists $followers $next] == 0} {
+        dict set followers $inst $next
+      }
+    }
+  }
+  set followed [dict values $followers]
+
+  set first_chain 0
+  foreach {clock chain_count} $chain_clocks {
+    set flops {}
+    foreach entry [lsort -real -index 1 [dict get $by_clock $clock]] {
+      if {[lsearch -exact $followed [lindex $entry 0]] < 0} {
+        lappend flops $entry
+      }
+    }
+    set per_chain [expr {int(ceil([llength $flops] / double($chain_count)))}]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+      set stripe [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+      set half [expr {[llength $stripe] / 2}]
+      set north [lsort -real -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
+      set south [lsort -real -decreasing -index 2 [lrange $stripe $half end]]
+      set order {}
+      foreach entry [concat $north $south] {
+        set inst [lindex $entry 0]
+        lappend order $inst
+        while {[dict exists $followers $inst]} {
+          set inst [dict get $followers $inst]
+          lappend order $inst
+        }
+      }
+      connect_chain [expr {$first_chain + $chain}] $order
+    }
+    incr first_chain $chain_count
+  }
+}
+
+proc connect_chain {index order} {
+  set block [ord::get_db_block]
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  set out_port [$block findBTerm "scan_out\[$index\]"]
+  set in_net [$in_port getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block "scan_in_$index"]
+    $in_port connect $in_net
+  }
+
+  set previous $in_net
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # The RTL ties each scan output low; the tie cell gives way to the last register of the chain.
+  set old_net [$out_port getNet]
+  if {$old_net ne "NULL"} {
+    $out_port disconnect
+    foreach term [$old_net getITerms] {
+      set driver [$term getInst]
+      if {[$term isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
+        if {[llength [$old_net getITerms]] == 1} {
+          odb::dbInst_destroy $driver
+        }
+      }
+    }
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $out_port connect $previous
+  puts "scan: chain $index has [llength $order] registers"
+}

@@ -1,0 +1,44 @@
+# OUTLINE
+# Die width and height in um; height is 1.25 times the width, sized for 63 % starting utilization
+set die_width 158.328
+set die_height 197.910
+set core_margin 2.16
+
+# SRAM COLUMNS
+# Tile 0 sits mirrored (MY) on the west side of each pair's channel, tile 1 unmirrored (R0) on the east side
+set bank_channel 17.28
+set macro_halo 1.08
+set banks_per_column 4
+# Stacked SRAMs keep a gap, or the wires to the pins at one SRAM's edge crowd the next SRAM's M4 shapes
+set sram_gap 1.92
+
+# DESCRIPTOR PINS
+# West and east pins share y positions, so abutted instances meet without routing
+set desc_pin_layer M6
+set desc_pin_y0 70.0
+set desc_pin_step 4
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_offset 0.30
+set m6_width 0.288
+set m6_pitch 10.8
+set m6_offset 2.0
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 4.0
+set strap_spacing 0.096
+
+# PLACEMENT
+set place_density 0.62
+set tap_distance 25
+
+# CLOCK TREE
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set cts_max_skew 40
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
