@@ -1,0 +1,28 @@
+#!/bin/bash
+set -uo pipefail
+
+if [ ! -f "$SCAN_NETLIST" ]; then
+  echo "SCAN FAIL: no netlist $SCAN_NETLIST"
+  exit 1
+fi
+
+# Scan flops counted from the netlist text, not from the stitcher's report
+flops=$(grep -cE '^\s*SDFHx[1-4]_ASAP7_75t_(L|SL|R)\s' "$SCAN_NETLIST")
+margin=256
+cycles=$(( flops / 8 + 2 * margin ))
+echo "$SCAN_NETLIST: $flops scan flops, $cycles shift cycles"
+
+mkdir -p "$(dirname "$SCAN_LOG")"
+start=$SECONDS
+timeout "$SCAN_TIMEOUT" $SCAN_SIM +flops=$flops +cycles=$cycles > "$SCAN_LOG" 2>&1
+status=$?
+grep -E '^chain|^scan flops|^clk chains' "$SCAN_LOG"
+echo "simulation exit $status after $(( SECONDS - start )) s ($SCAN_LOG)"
+
+if [ $status -eq 0 ] && [ "$(grep -cx 'SCAN PASS' "$SCAN_LOG")" -eq 1 ] && ! grep -q 'SCAN FAIL' "$SCAN_LOG"; then
+  echo "SCAN PASS"
+  exit 0
+fi
+[ $status -eq 124 ] && echo "time-out after $SCAN_TIMEOUT s"
+echo "SCAN FAIL"
+exit 1
