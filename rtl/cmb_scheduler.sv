@@ -178,7 +178,7 @@ module cmb_scheduler (
 
   // STATUS
   always_comb begin
-    busy = cur_valid;
+    busy = cur_valid && tile_full[cur_tile];
     for (int s = 0; s < 4; s++) begin
       if (occ[s] != 4'd0) begin
         busy = 1'b1;
