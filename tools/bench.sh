@@ -15,5 +15,9 @@ while read -r plusargs; do
     echo "FAIL  $plusargs  ($log)"
     failed=1
   fi
-done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+done < <(if [ -n "${BENCH_PLUSARGS:-}" ]; then
+           printf '%s\n' $BENCH_PLUSARGS
+         else
+           python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+         fi)
 exit $failed

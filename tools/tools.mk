@@ -47,6 +47,11 @@ SIM_RUN = $(SIM) sim $(RTL_FILES) $(SRAM_MODEL) -v $(CELL_MODELS) $(BENCH_FILES)
 SIM_ALL = $(MAKE) --no-print-directory $(SRAM_MODEL) $(CELL_MODELS) && \
           SIM_DIR=$(SIM_DIR) SIM_RUN="$(SIM_RUN)" tools/bench.sh
 
+# The two-lane bench sets LANES on the design, so it runs here and not in sign-off's bench.
+SIM_LANES2_RUN = $(SIM) sim $(RTL_FILES) $(SRAM_MODEL) -v $(CELL_MODELS) tb/prairie_cmb_l2_tb.sv -I tb --timescale 1ns/1ps --top prairie_cmb_l2_tb --seed $(SEED)
+SIM_LANES2 = $(MAKE) --no-print-directory $(SRAM_MODEL) $(CELL_MODELS) && \
+             SIM_DIR=$(SIM_DIR)/lanes2 SIM_RUN="$(SIM_LANES2_RUN)" BENCH_PLUSARGS="+test=workload +test=masks" tools/bench.sh
+
 $(SRAM_MODEL): $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 	mkdir -p $(@D)
 	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
