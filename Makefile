@@ -4,20 +4,36 @@ export FLOW_DIR := flow
 export FLOW_BUILD := build/flow
 export NETLIST := build/synth/prairie_cmb.v
 export FLOW_SDC := constraints/flow.sdc
+VIEWS_DIR := build/views
 THREADS ?= 8
 STAGE := scripts/run_stage.sh
 RTL := $(wildcard rtl/*.sv)
 
+# LAYOUT CHECKS
+CHECK_DIR := build/checks_layout
+CHECK_LAYOUT ?= $(FLOW_BUILD)/6_final.def
+CHECK_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(CHECK_LAYOUT) CHECK_SCRATCH=$(CHECK_DIR)
+# Parasitics are extracted from the routed layout unless a SPEF is named.
+CHECK_PARASITICS ?= extract
+CLOCK_SPEF ?=
+POWER_SPEF ?=
+
 include tools/tools.mk
 include tools/checks_sim.mk
+include tools/checks_power.mk
 
-.PHONY: all test ci model formal sim synth units equiv equiv-routed floorplan pdn place cts route finish gds picture early signoff checks check-floorplan check-routed clean
+.PHONY: all test model formal sim sim-lanes2 synth units equiv equiv-routed \
+        floorplan pdn place cts route finish gds views picture \
+        early signoff checks check-floorplan check-clock check-vt check-abutment check-power clean
 
 all: gds
 
 # FUNCTION
 sim:
 	$(SIM_ALL)
+
+sim-lanes2:
+	$(SIM_LANES2)
 
 formal:
 	$(MAKE) -f formal/formal.mk formal
@@ -61,20 +77,61 @@ finish: route
 gds: finish
 	$(STAGE) $(FLOW_BUILD)/gds.stamp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6.stamp flow/gds_merge.py -- $(PYTHON_EXE) flow/gds_merge.py $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.gds
 
+# HAND-OFF VIEWS
+# Each Liberty model comes from a session with its corner alone.
+views: gds
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl $(VIEWS_DIR)/views.log
+	for corner in SS TT FF; do \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(PNR) flow/views_lib.tcl $(VIEWS_DIR)/views_$$corner.log || exit 1; \
+	done
+
 picture:
-	PICTURE_DEF=$(FLOW_BUILD)/$(or $(STAGE_DEF),6_final).def PICTURE_PNG=runs/layout.png $(PYTHON_EXE) flow/picture.py
+	PICTURE_DEF=$(FLOW_BUILD)/$(or $(PICTURE_STAGE),6_final).def PICTURE_PNG=runs/layout.png $(PYTHON_EXE) flow/picture.py
 
 # PROJECT CHECKS
 check-floorplan: place
-	CHECK_DEF=$(FLOW_BUILD)/1_floorplan.def CHECK_STAGE=floorplan openroad -no_splash -exit scripts/check_floorplan.tcl
-	CHECK_DEF=$(FLOW_BUILD)/3_place.def CHECK_STAGE=placed openroad -no_splash -exit scripts/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_DEF=$(FLOW_BUILD)/1_floorplan.def CHECK_STAGE=floorplan openroad -no_splash -exit scripts/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_DEF=$(FLOW_BUILD)/3_place.def CHECK_STAGE=placed openroad -no_splash -exit scripts/check_floorplan.tcl
+
+check-clock:
+	mkdir -p $(CHECK_DIR)
+	$(CHECK_ENV) CLOCK_PARASITICS=$(CHECK_PARASITICS) CLOCK_SPEF=$(CLOCK_SPEF) openroad -no_splash -exit scripts/check_clock_tree.tcl
+
+check-vt:
+	$(CHECK_ENV) python3 scripts/check_vt.py
+
+check-abutment:
+	$(CHECK_ENV) openroad -python -no_splash scripts/check_abutment.py
+
+check-power: power-activity
+	$(CHECK_ENV) POWER_DIR=$(POWER_DIR) POWER_PARASITICS=$(CHECK_PARASITICS) POWER_SPEF=$(POWER_SPEF) \
+	  openroad -no_splash -exit scripts/idle_power.tcl
+
+checks: gds
+	$(MAKE) check-floorplan check-scan check-xprop check-clock check-vt check-abutment check-power
 
 # SIGN-OFF
 early: place
-	signoff run signoff/prairie_cmb.toml --early $(FLOW_BUILD)/3_place.def
+	signoff run signoff/prairie_cmb.toml --early $(FLOW_BUILD)/3_place.def --out build/signoff/early
 
 signoff: gds
-	signoff run signoff/prairie_cmb.toml
+	signoff run signoff/prairie_cmb.toml -j $(THREADS)
+	$(MAKE) checks
+
+# CONTINUOUS INTEGRATION
+# The function checks, the layout at full size through detailed routing and fill, the
+# constraints on the placed layout, the layout checks of sign-off, and equivalence.
+test:
+	python3 -m pytest -q model/test_cmb_ref.py
+	signoff run signoff/prairie_cmb.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	$(MAKE) sim-lanes2
+	$(MAKE) finish
+	$(MAKE) check-floorplan
+	signoff run signoff/prairie_cmb.toml --early $(FLOW_BUILD)/3_place.def --out build/signoff/ci-early
+	$(MAKE) gds
+	signoff run signoff/prairie_cmb.toml -j $(THREADS) --only placement,macros,grid,routing,slack,constrained,sdc,exceptions --out build/signoff/ci-layout
+	$(MAKE) equiv-routed
 
 clean:
-	rm -rf build/synth build/flow
+	rm -rf build/synth build/flow build/views

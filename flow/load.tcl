@@ -17,12 +17,16 @@ proc corner_libs {corner} {
   return $libs
 }
 
-define_corners slow fast
-foreach lib [corner_libs SS] {
-  read_liberty -corner slow $lib
+# The flow times the slow and fast corners together; a view is written with one corner alone.
+set flow_corners {slow SS fast FF}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set flow_corners [list $::env(VIEW_CORNER) $::env(VIEW_CORNER)]
 }
-foreach lib [corner_libs FF] {
-  read_liberty -corner fast $lib
+define_corners {*}[dict keys $flow_corners]
+dict for {corner kit_corner} $flow_corners {
+  foreach lib [corner_libs $kit_corner] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
