@@ -34,7 +34,10 @@ SYNTH_UNITS_RUN = $(SYNTH_ENV) SYNTH_OUT=$(SYNTH_DIR)/units SYNTH_UNITS=1 $(SYNT
 EQUIV_ENV = env EQUIV_TOP=$(TOP) EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(SS_LIBS)" \
             EQUIV_PARAMETERS=LANES=$(LANES) EQUIV_STAGES=$(SYNTH_DIR)/stages
 EQUIV_RUN = $(EQUIV_ENV) tools/equiv/check.sh synth $(SYNTH_DIR)/$(TOP).v $(realpath build)/equiv/synth
-EQUIV_ROUTED_RUN = $(EQUIV_ENV) tools/equiv/check.sh routed build/flow/6_final.v $(realpath build)/equiv/routed
+# The layout's repairs also use RVT cells, which synthesis leaves out.
+ROUTED_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib.gz)) \
+               $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(SS_LIBS)
+EQUIV_ROUTED_RUN = $(EQUIV_ENV) EQUIV_LIBS="$(ROUTED_LIBS)" tools/equiv/check.sh routed build/flow/6_final.v $(realpath build)/equiv/routed
 
 # SIMULATION
 # The kit's SRAM model ORs each write into the old word, so the bench runs on a copy that overwrites.
