@@ -87,7 +87,7 @@ views: gds
 	done
 
 picture:
-	PICTURE_DEF=$(FLOW_BUILD)/$(or $(PICTURE_STAGE),6_final).def PICTURE_PNG=runs/layout.png $(PYTHON_EXE) flow/picture.py
+	PICTURE_GDS=$(FLOW_BUILD)/6_final.gds PICTURE_PNG=runs/layout.png $(PYTHON_EXE) flow/picture.py
 
 # PROJECT CHECKS
 check-floorplan: place

@@ -456,8 +456,9 @@ Floorplan
 Size
 ----
 
-The outline is sized from the estimate and derived again from the synthesized
-area at RTL freeze.
+The plan sized the outline from an estimate of 80,000 cells. At RTL freeze
+the outline is derived again from the synthesized area, and the floorplan
+script takes these figures.
 
 .. list-table::
    :header-rows: 1
@@ -465,32 +466,35 @@ area at RTL freeze.
 
    * - item
      - area
-   * - standard cells, 80,000 at about 0.11 um\ :sup:`2`
-     - 8,800 um\ :sup:`2`
+   * - standard cells at RTL freeze, 52,159 cells
+     - 7,615 um\ :sup:`2`
    * - SRAMs, 16 of 16.72 by 42.0 um
      - 11,236 um\ :sup:`2`
    * - total
-     - 20,036 um\ :sup:`2`
-   * - die at 63% utilization
-     - 31,803 um\ :sup:`2`
+     - 18,851 um\ :sup:`2`
+   * - core at 63% starting utilization
+     - 29,922 um\ :sup:`2`
 
-With the height exactly 1.25 times the width, the width is
-``sqrt(31,803 / 1.25)``, so the die is about 159.5 um by 199.4 um. The
-floorplan script rounds this to the placement grid.
+The core lies 2.16 um inside the die on every side, and the die's height is
+exactly 1.25 times its width. The core is 154.008 by 193.590 um (29,814
+um\ :sup:`2`, on the placement grid), so the die is 158.328 by 197.910 um
+(``die_area_um2`` 31,335) and the starting utilization is 63.2%. Scan flops,
+the clock tree and timing repair take the placed utilization to about 68%.
 
 Placement
 ---------
 
 - The SRAMs stand upright in two columns, banks 0 to 3 against the west edge
   and banks 4 to 7 against the east edge, with banks 0 and 4 at the south end.
-  Each column is four bank pairs stacked, 168 um tall, against the north side
-  of the core.
+  Each column is four bank pairs stacked with 1.92 um between them, 173.76 um
+  tall, against the north side of the core. Every SRAM origin lies on the
+  48 nm M4 pitch, so that its pins meet the M4 tracks.
 - In each pair tile 0 is mirrored (``MY``) and tile 1 unmirrored (``R0``), so
   the SRAM pins, which lie along one long edge, of both face a shared channel
   that holds that ``cmb_bank``. The channel is 17.28 um wide. After the 1.08 um
   keep-out on each side its rows are still longer than 14 um, which the tap
   insertion needs. A column is then about 50.7 um wide.
-- The band of about 29 um under each column takes the fill pins and input
+- The band of about 20 um under each column takes the fill pins and input
   registers. Fill words 0 and 1 enter under the west column and words 2 and 3
   under the east column, matching the banks they write.
 - The centre column holds, from south to north, the fill control, AXI4-Lite

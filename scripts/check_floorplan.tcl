@@ -183,49 +183,71 @@ if {$unmatched == 0} {
 }
 
 # SCAN CHAINS
+# Each chain is followed from its scan input through buffers and inverters to the next SI pin.
+proc next_in_chain {net out_name} {
+  set frontier [list $net]
+  set seen [dict create]
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach port [$net getBTerms] {
+      if {[$port getName] eq $out_name} {
+        return [list port $port]
+      }
+    }
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[[$term getMTerm] getName] eq "SI" && [string match SDFH* $master_name]} {
+        return [list flop $inst]
+      }
+    }
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[$term isInputSignal] && [regexp {^(BUF|HB|INV)} $master_name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend frontier [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list none {}]
+}
+
 if {$::env(CHECK_STAGE) ne "floorplan"} {
   set chained [dict create]
   set lengths {}
   for {set chain 0} {$chain < 17} {incr chain} {
-    set port [$block findBTerm "scan_in\[$chain\]"]
-    set out_port [$block findBTerm "scan_out\[$chain\]"]
-    set net [$port getNet]
+    set out_name "scan_out\[$chain\]"
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set reached 0
-    while {$net ne "NULL" && $length < 100000} {
-      set next NULL
-      foreach term [$net getITerms] {
-        set inst [$term getInst]
-        set master_name [[$inst getMaster] getName]
-        if {[[$term getMTerm] getName] eq "SI" && [string match SDFH* $master_name]} {
-          set next $inst
-        } elseif {[$term isInputSignal] && [regexp {^(BUF|HB)} $master_name]} {
-          set next $inst
-        }
-      }
-      foreach term [$net getBTerms] {
-        if {[$term getName] eq [$out_port getName]} {
-          set reached 1
-        }
-      }
-      if {$next eq "NULL"} {
+    while {$net ne "NULL"} {
+      lassign [next_in_chain $net $out_name] kind object
+      if {$kind eq "port"} {
+        set reached 1
         break
       }
-      if {[string match SDFH* [[$next getMaster] getName]]} {
-        if {[dict exists $chained [$next getName]]} {
-          fail "chain $chain meets [$next getName] twice"
-          break
-        }
-        dict set chained [$next getName] $chain
-        incr length
-        set net [[$next findITerm QN] getNet]
-      } else {
-        set output [lindex [lmap t [$next getITerms] {expr {[$t isOutputSignal] ? $t : [continue]}}] 0]
-        set net [$output getNet]
+      if {$kind ne "flop"} {
+        break
       }
+      if {[dict exists $chained [$object getName]]} {
+        fail "chain $chain meets [$object getName] twice"
+        break
+      }
+      dict set chained [$object getName] $chain
+      incr length
+      set net [[$object findITerm QN] getNet]
     }
     if {!$reached} {
-      fail "chain $chain does not reach scan_out\[$chain\]"
+      fail "chain $chain does not reach $out_name"
     }
     lappend lengths $length
   }

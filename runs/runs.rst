@@ -1,0 +1,72 @@
+====
+Runs
+====
+
+One row for each layout run that decided something. Slacks are the flow's
+own reports at the slow corner (setup) and fast corner (hold) unless the row
+names sign-off. Overflow counts global-route cells over capacity, DRC counts
+the router's violations, and area is the placed standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 10 10 10 10 10
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - trial
+     - placement
+     - -24.0
+     - -48.6
+     - n/a
+     - n/a
+     - n/a
+     - 10,533
+   * - route1
+     - detailed route
+     - +10.5 (global route)
+     - 0
+     - +7.0
+     - 13
+     - 24
+     - 9,046
+   * - route2
+     - GDS
+     - +30.0
+     - 0
+     - -15.0
+     - 6
+     - 0
+     - 9,046
+   * - full1
+     - sign-off
+     - +14.8
+     - 0
+     - +0.5
+     - 6
+     - 0
+     - 9,046
+   * - full2
+     - sign-off
+     - +8.7
+     - 0
+     - +6.3
+     - 6
+     - 0
+     - 9,100
+
+Records
+=======
+
+- ``first_synthesis.rst``: size by unit and the choice of ``LANES``.
+- ``first_layout.rst``: the trial placement and the routes that set the
+  SRAM placement grid and gaps.
+- ``signoff_full2.rst``: the first whole sign-off runs.
+- ``checks.rst``: the project's own checks on the ``full2`` layout, and the
+  bad inputs each was seen to fail on.
+- ``policy.rst``: the scheduler policy simulation that set the FIFO depth.
