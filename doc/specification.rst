@@ -654,6 +654,32 @@ models, and both check ownership, data, order and freedom from deadlock.
   that a bank serves at most one read a cycle, that every word is read once
   and released in order, and that every token completes.
 
+Both models pass (``make model``, about 20 s). What they found, and what
+writing them decided:
+
+- Without the hold-off, an east instance released before its west neighbour
+  sends its first credits into the neighbour's reset, and the row hangs. The
+  hold-off must be longer than the release skew. At the models' size a
+  hold-off one edge shorter than the skew was enough, so 128 cycles against
+  64 leaves a wide margin.
+- A source that starts with credits sends a descriptor that an instance still
+  in reset drops, and the instance then queues the next token first.
+- Without phantom words a token with no active slot never completes.
+- With room counted without the reads in flight, a FIFO overflows at two
+  lanes.
+- With the read latency of four, a four-word FIFO allows at most four reads
+  in any five cycles, so back-to-back tokens would take 20 cycles.
+- A block released at an edge ignores its inputs at that edge. A descriptor
+  meets a full queue by the registered count, even if an entry frees at the
+  same edge. The next token issues from the cycle after the previous token's
+  last grant. At two lanes a word that arrives by the bypass at beat 0 is also
+  written into the FIFO. A token's weights leave staging when its word 0 is
+  released.
+
+Each counterexample has a bench test (``+test=stagger``, ``+test=masks``,
+``+test=collide``, the two-lane bench) and stays in ``make model-broken``,
+which passes only when the checker finds the planted fault.
+
 The models leave out the full queue depth, the four slots and eight banks, the
 16-word rows, the arithmetic and the fill port. Each model file records its
 results and the choices made in writing it, and each counterexample becomes a
