@@ -89,6 +89,349 @@ def inactive_weight(rng):
     return (rng.getrandbits(1) << 31) | rng.randint(1, 0x7FFFFF)
 
 
+# FAULTY ARITHMETIC
+# Bit-level copies of the lane's multiplier, adder and BF16 rounding, each with a fault hook.
+# No fault gives the correct unit. Each fault is a slip that moves an FP32 result by one ulp.
+
+MUL_FAULTS = ["guard_stuck_1", "guard_stuck_0", "sticky_stuck_1", "sticky_stuck_0", "high_half_up",
+              "low_half_up", "high_guard_only"]
+ADD_FAULTS = ["lost_above_1", "lost_above_7", "lost_above_11", "lost_above_19", "no_lost", "half_up",
+              "sticky_mask_3", "sticky_mask_5", "sticky_mask_6", "wide_no_lost"]
+ROUND_FAULTS = [f"sticky_bit_{k}" for k in range(15)] + ["half_up", "no_sticky"]
+
+# Bit k of the small significand counts as lost above a distance of k + 3; each fault flips one bit of that bound.
+LOST_BOUNDS = {f"lost_bit_{k}_above_{(k + 3) ^ (1 << b)}": (k, (k + 3) ^ (1 << b)) for k in range(24) for b in range(5)}
+ADD_FAULTS += list(LOST_BOUNDS)
+
+
+def mul_unit(value, weight, fault=None):
+    value_exponent = (value >> 7) & 0xFF
+    value_fraction = value & 0x7F
+    weight_exponent = (weight >> 23) & 0xFF
+    weight_fraction = weight & 0x7FFFFF
+    sign = ((value >> 15) ^ (weight >> 31)) & 1
+    value_zero = value_exponent == 0
+    value_inf = value_exponent == 0xFF and value_fraction == 0
+    value_nan = value_exponent == 0xFF and value_fraction != 0
+    weight_zero = weight_exponent == 0
+    weight_inf = weight_exponent == 0xFF and weight_fraction == 0
+    weight_nan = weight_exponent == 0xFF and weight_fraction != 0
+    if value_nan or weight_nan or (value_inf and weight_zero) or (weight_inf and value_zero):
+        return cmb_ref.FP32_NAN
+    if value_zero or weight_zero:
+        return sign << 31
+    product = ((1 << 7) | value_fraction) * ((1 << 23) | weight_fraction)
+    exponent = value_exponent + weight_exponent - 127
+    guard = (product >> 6) & 1
+    sticky = 1 if product & 0x3F else 0
+    if fault == "guard_stuck_1":
+        guard = 1
+    elif fault == "guard_stuck_0":
+        guard = 0
+    elif fault == "sticky_stuck_1":
+        sticky = 1
+    elif fault == "sticky_stuck_0":
+        sticky = 0
+    bit7 = (product >> 7) & 1
+    bit8 = (product >> 8) & 1
+    high_up = bit7 and (guard or sticky or (bit8 and fault != "high_half_up"))
+    if fault == "high_guard_only":
+        high_up = bit7 and (guard or bit8)
+    low_up = guard and (sticky or (bit7 and fault != "low_half_up"))
+    if product >> 31:
+        rounded = ((product >> 8) & 0x7FFFFF) + high_up
+        exponent += 1
+    else:
+        rounded = ((product >> 7) & 0x7FFFFF) + low_up
+    exponent += rounded >> 23
+    if value_inf or weight_inf or exponent >= 255:
+        return (sign << 31) | cmb_ref.FP32_INF
+    if exponent <= 0:
+        return sign << 31
+    return (sign << 31) | (exponent << 23) | (rounded & 0x7FFFFF)
+
+
+def add_unit(first, second, fault=None):
+    signs = [(first >> 31) & 1, (second >> 31) & 1]
+    exponents = [(first >> 23) & 0xFF, (second >> 23) & 0xFF]
+    fractions = [first & 0x7FFFFF, second & 0x7FFFFF]
+    zero = [e == 0 for e in exponents]
+    inf = [e == 0xFF and f == 0 for e, f in zip(exponents, fractions)]
+    nan = [e == 0xFF and f != 0 for e, f in zip(exponents, fractions)]
+    significand = [0 if z else (1 << 23) | f for z, f in zip(zero, fractions)]
+    if nan[0] or nan[1] or (inf[0] and inf[1] and signs[0] != signs[1]):
+        return cmb_ref.FP32_NAN
+    if inf[0] or inf[1]:
+        return ((signs[0] if inf[0] else signs[1]) << 31) | cmb_ref.FP32_INF
+    if exponents[0] == exponents[1] and significand[0] == significand[1] and (signs[0] != signs[1] or zero[0]):
+        return (signs[0] & signs[1]) << 31
+
+    # alignment with the sticky bit
+    first_smaller = exponents[0] < exponents[1]
+    distance = abs(exponents[0] - exponents[1])
+    large = 1 if first_smaller else 0
+    small = 1 - large
+    above = {"lost_above_1": 1, "lost_above_7": 7, "lost_above_11": 11, "lost_above_19": 19}.get(fault, 3)
+    bounds = [k + above for k in range(24)]
+    if fault in LOST_BOUNDS:
+        bounds[LOST_BOUNDS[fault][0]] = LOST_BOUNDS[fault][1]
+    lost_mask = sum(1 << k for k in range(24) if distance > bounds[k])
+    lost = 1 if significand[small] & lost_mask else 0
+    if fault == "no_lost":
+        lost = 0
+    shifted = (significand[small] << 3) >> (distance & 31)
+    if distance >> 5:
+        aligned = 0 if fault == "wide_no_lost" else lost
+    else:
+        aligned = shifted | lost
+    if distance == 0 and fractions[0] < fractions[1]:
+        large, small = 1, 0
+        large_operand = significand[1] << 3
+        small_operand = significand[0] << 3
+    else:
+        large_operand = significand[large] << 3
+        small_operand = aligned
+    sign = signs[large]
+    exponent = exponents[large]
+    if signs[0] != signs[1]:
+        total = large_operand - small_operand
+    else:
+        total = large_operand + small_operand
+    total &= (1 << 28) - 1
+
+    # normalization and rounding
+    leading = 28 - total.bit_length() if total else 0
+    if leading <= 2:
+        count = leading
+        kept = (total >> (4 - count)) & 0x7FFFFF
+        guard = (total >> (3 - count)) & 1
+        mask = {"sticky_mask_3": 3, "sticky_mask_5": 5, "sticky_mask_6": 6}.get(fault, 7)
+        sticky = 1 if total & 7 & (mask >> count) else 0
+        round_up = guard and (sticky or (kept & 1 and fault != "half_up"))
+        rounded = kept + round_up
+        mantissa = rounded & 0x7FFFFF
+        exponent = exponent + 1 - count + (rounded >> 23)
+    else:
+        mantissa = ((total << leading) >> 4) & 0x7FFFFF
+        exponent = exponent + 1 - leading
+    if exponent >= 255:
+        return (sign << 31) | cmb_ref.FP32_INF
+    if exponent <= 0:
+        return sign << 31
+    return (sign << 31) | (exponent << 23) | mantissa
+
+
+def round_unit(value, fault=None):
+    exponent = (value >> 23) & 0xFF
+    if exponent == 0xFF and value & 0x7FFFFF:
+        return cmb_ref.BF16_NAN
+    if exponent == 0:
+        return (value >> 31) << 15
+    low = value & 0x7FFF
+    if fault is not None and fault.startswith("sticky_bit_"):
+        low ^= 1 << int(fault[len("sticky_bit_"):])
+    sticky = low != 0 and fault != "no_sticky"
+    odd = (value >> 16) & 1 and fault != "half_up"
+    round_up = (value >> 15) & 1 and (sticky or odd)
+    return ((value >> 31) << 15) | (((value >> 16) & 0x7FFF) + round_up)
+
+
+# ROUNDING PROBES
+# A slip in the lane's FP32 rounding moves one result by one ulp, which the BF16 rounding
+# nearly always hides. Probe tokens make such a slip visible: two products or two pair sums
+# cancel down to 16 bits below the probed result, or the low pair sum sits on a BF16 tie.
+# A candidate shows a fault when the faulty unit changes one of its results from the model's.
+
+FAULT_PLACES = ([(("mul", s), f) for s in range(4) for f in MUL_FAULTS]
+                + [(("add", a), f) for a in range(3) for f in ADD_FAULTS]
+                + [(("round", 0), f) for f in ROUND_FAULTS])
+PROBE_CANDIDATES = 900
+PROBE_TOKENS = 64
+PROBE_COVER = 3
+FRACTION_BITS = list(range(9)) * 2 + [13, 14, 15, 16, 17, 18] * 2 + list(range(23))
+
+
+def bf16_few_bits(rng):
+    sign = (rng.random() < 0.25) << 15
+    exponent = 127 + rng.randint(-2, 2)
+    kind = rng.randrange(4)
+    if kind == 0:
+        fraction = 0
+    elif kind == 1:
+        fraction = 1 << rng.randrange(7)
+    elif kind == 2:
+        fraction = (1 << rng.randrange(7)) | (1 << rng.randrange(7))
+    else:
+        fraction = rng.getrandbits(7)
+    return sign | (exponent << 7) | fraction
+
+
+def bf16_power(rng):
+    return ((rng.random() < 0.3) << 15) | ((127 + rng.randint(-2, 2)) << 7)
+
+
+def sparse_fraction(rng):
+    kind = rng.randrange(3)
+    if kind == 0:
+        fraction = 0
+        for _ in range(rng.randint(1, 4)):
+            fraction |= 1 << rng.choice(FRACTION_BITS)
+        return fraction
+    if kind == 1:
+        low = rng.choice(FRACTION_BITS)
+        return ((1 << rng.randint(low + 1, 23)) - 1) & ~((1 << low) - 1) & 0x7FFFFF
+    return rng.getrandbits(23)
+
+
+def fp32(sign, exponent, fraction):
+    return (sign << 31) | (exponent << 23) | (fraction & 0x7FFFFF)
+
+
+def nudge(weight, rng):
+    step = 1 << rng.randint(0, 9)
+    fraction = (weight & 0x7FFFFF) + rng.choice([-1, 1]) * step
+    if not 0 <= fraction < (1 << 23):
+        fraction = (weight & 0x7FFFFF) - step if fraction >= (1 << 23) else step
+    return (weight & 0xFF800000) | fraction
+
+
+# Rows 2k and 2k+1 hold the same values, few-bit values below row 64 and powers of two above.
+# Every element of a word holds the same value, so every lane sees each probe.
+def probe_image(rng):
+    values = []
+    for pair in range(ROWS // 2):
+        row = [bf16_few_bits(rng) if pair < 32 else bf16_power(rng) for _ in range(WORDS)]
+        values += [row, list(row)]
+    image = [[value * 0x0001000100010001 for value in row] for row in values]
+    return values, image
+
+
+def swap_pairs(rng, rows, weights):
+    if rng.random() < 0.5:
+        rows = rows[2:] + rows[:2]
+        weights = weights[2:] + weights[:2]
+    if rng.random() < 0.5:
+        rows = [rows[1], rows[0], rows[3], rows[2]]
+        weights = [weights[1], weights[0], weights[3], weights[2]]
+    return rows, weights
+
+
+def probe_product(rng):
+    probe = rng.randrange(4)
+    pair = rng.randrange(32)
+    rows = [rng.choice([r for r in range(ROWS) if r // 2 != pair]) for _ in range(4)]
+    rows[probe] = 2 * pair
+    rows[probe ^ 1] = 2 * pair + 1
+    weights = [0] * 4
+    weights[probe] = fp32(rng.getrandbits(1), 127 + rng.randint(-3, 3), sparse_fraction(rng))
+    weights[probe ^ 1] = nudge(weights[probe], rng) ^ 0x80000000
+    return rows, weights
+
+
+def probe_pair_sum(rng):
+    first = rng.randrange(32)
+    second = rng.choice([p for p in range(64) if p != first])
+    rows = [2 * first, 2 * second, 2 * first + 1, 2 * second + 1]
+    base = 127 + rng.randint(-3, 3)
+    large = fp32(rng.getrandbits(1), base, sparse_fraction(rng))
+    small = fp32(rng.getrandbits(1), base - rng.randint(1, 30), sparse_fraction(rng))
+    return swap_pairs(rng, rows, [large, small, nudge(large, rng) ^ 0x80000000, small ^ 0x80000000])
+
+
+def probe_total(rng):
+    rows = [2 * rng.randrange(32, 64) + rng.getrandbits(1) for _ in range(4)]
+    base = 127 + rng.randint(-2, 2)
+    tie = fp32(rng.getrandbits(1), base, (sparse_fraction(rng) & ~0xFFFF) | 0x8000)
+    distance = rng.choice([rng.randint(20, 28), rng.randint(20, 40), rng.randint(1, 30)])
+    small = fp32(rng.getrandbits(1), base - distance, 0 if rng.random() < 0.25 else sparse_fraction(rng))
+    extra = 0
+    if rng.random() < 0.4:
+        extra = fp32(rng.getrandbits(1), base - rng.randint(1, 40), sparse_fraction(rng))
+    return swap_pairs(rng, rows, [tie, 0, small, extra])
+
+
+def bound_faults(first, second):
+    # the bound faults that change the lost bit for these operands
+    exponents = [(first >> 23) & 0xFF, (second >> 23) & 0xFF]
+    if 0 in exponents or 0xFF in exponents:
+        return []
+    distance = abs(exponents[0] - exponents[1])
+    small = (first if exponents[0] < exponents[1] else second) & 0x7FFFFF | (1 << 23)
+    lost = small & sum(1 << k for k in range(24) if distance > k + 3)
+    changed = []
+    for fault, (bit, bound) in LOST_BOUNDS.items():
+        if small >> bit & 1 and (distance > bound) != (distance > bit + 3):
+            if (lost != 0) != (lost & ~(1 << bit) != 0 or distance > bound):
+                changed.append(fault)
+    return changed
+
+
+def caught_faults(rows, weights):
+    caught = set()
+    for word in range(WORDS):
+        operands = []
+        for row in rows:
+            operands.append(row[word])
+        pairs = []
+        products = []
+        for slot in range(4):
+            value = operands[slot]
+            weight = weights[slot]
+            if not cmb_ref.weight_active(weight):
+                value &= 0x7F
+                weight &= 0x7FFFFFFF
+            pairs.append((value, weight))
+            products.append(mul_unit(value, weight))
+        low = add_unit(products[0], products[1])
+        high = add_unit(products[2], products[3])
+        total = add_unit(low, high)
+        result = round_unit(total)
+        assert result == cmb_ref.combine(operands, weights)
+        for slot in range(4):
+            for fault in MUL_FAULTS:
+                product = mul_unit(*pairs[slot], fault)
+                if product != products[slot]:
+                    faulty = list(products)
+                    faulty[slot] = product
+                    if round_unit(add_unit(add_unit(*faulty[:2]), add_unit(*faulty[2:]))) != result:
+                        caught.add((("mul", slot), fault))
+        plain = [f for f in ADD_FAULTS if f not in LOST_BOUNDS]
+        for fault in plain + bound_faults(products[0], products[1]):
+            if round_unit(add_unit(add_unit(products[0], products[1], fault), high)) != result:
+                caught.add((("add", 0), fault))
+        for fault in plain + bound_faults(products[2], products[3]):
+            if round_unit(add_unit(low, add_unit(products[2], products[3], fault))) != result:
+                caught.add((("add", 1), fault))
+        for fault in plain + bound_faults(low, high):
+            if round_unit(add_unit(low, high, fault)) != result:
+                caught.add((("add", 2), fault))
+        for fault in ROUND_FAULTS:
+            if round_unit(total, fault) != result:
+                caught.add((("round", 0), fault))
+    return caught
+
+
+# Tokens are picked greedily until every fault that any candidate shows is shown PROBE_COVER times.
+def probe_tokens(rng, values):
+    families = [probe_product, probe_pair_sum, probe_total]
+    candidates = []
+    for number in range(PROBE_CANDIDATES):
+        rows, weights = families[number % len(families)](rng)
+        candidates.append((rows, weights, caught_faults([values[r] for r in rows], weights)))
+    need = {place: PROBE_COVER for place in FAULT_PLACES}
+    chosen = []
+    while len(chosen) < PROBE_TOKENS:
+        best = max(candidates, key=lambda c: sum(1 for place in c[2] if need[place] > 0))
+        if not any(need[place] > 0 for place in best[2]):
+            break
+        candidates.remove(best)
+        chosen.append(best)
+        for place in best[2]:
+            need[place] -= 1
+    shown = set().union(*(c[2] for c in chosen))
+    return [(rows, weights) for rows, weights, _ in chosen], len(shown)
+
+
 # TILE IMAGES AND TOKENS
 
 def make_image(rng, value):
@@ -178,9 +521,9 @@ class CaseSet:
         self.tokens = []
         self.first = []
 
-    def image(self, value=bf16_normal):
+    def image(self, value=bf16_normal, image=None):
         self.tiles.append(len(self.images) % 2)
-        self.images.append(make_image(self.rng, value))
+        self.images.append(make_image(self.rng, value) if image is None else image)
         self.first.append(len(self.tokens))
         return len(self.images) - 1
 
@@ -310,6 +653,15 @@ def build_masks():
     cases.image(bf16_large)
     for _ in range(32):
         cases.token(rng.sample(range(ROWS), 4), [weight_unit(rng) for _ in range(4)])
+
+    # products and sums whose one-ulp rounding slips reach the BF16 result
+    probe_rng = random.Random(40)
+    values, image = probe_image(probe_rng)
+    cases.image(image=image)
+    tokens, shown = probe_tokens(probe_rng, values)
+    for rows, weights in tokens:
+        cases.token(rows, weights)
+    print(f"masks: {len(tokens)} rounding probes show {shown} of {len(FAULT_PLACES)} faulty units")
     return cases
 
 

@@ -617,6 +617,7 @@ end
 localparam int ACCESS_READ = 0;
 localparam int ACCESS_WRITE = 1;
 localparam int ACCESS_PAIR = 2;  // write and read presented in the same cycle
+localparam int ACCESS_READ_FIRST = 3;  // read, then the write w_delay cycles later
 
 typedef struct {
   int kind;
@@ -638,6 +639,7 @@ logic [31:0] access_rdata [MAX_ACCESSES];
 int access_start [MAX_ACCESSES];
 int access_end [MAX_ACCESSES];
 int access_b_edge [MAX_ACCESSES];
+int access_r_edge [MAX_ACCESSES];
 
 int axi_low_edges = 0;
 int axi_high_edges = 0;
@@ -674,6 +676,7 @@ initial begin
     access_start[k] = 0;
     access_end[k] = 0;
     access_b_edge[k] = 0;
+    access_r_edge[k] = 0;
   end
 end
 
@@ -768,6 +771,7 @@ always @(posedge s_axi_aclk) begin : axi_side
         r_done = 1'b1;
         access_rresp[axi_id] = s_axi_rresp;
         access_rdata[axi_id] = s_axi_rdata;
+        access_r_edge[axi_id] = int'(aclk_count);
       end else if (s_axi_rvalid === 1'b1) begin
         r_seen = 1'b1;
         r_hold = {s_axi_rresp, s_axi_rdata};
@@ -827,7 +831,12 @@ always @(posedge s_axi_aclk) begin : axi_side
       r_done = axi_now.kind == ACCESS_WRITE;
       aw_wait = 0;
       w_wait = 0;
-      if (axi_now.kind != ACCESS_READ) begin
+      if (axi_now.kind == ACCESS_READ_FIRST) begin
+        aw_pending = 1'b0;
+        w_pending = 1'b0;
+        aw_wait = axi_now.w_delay;
+        w_wait = axi_now.w_delay;
+      end else if (axi_now.kind != ACCESS_READ) begin
         aw_pending = axi_now.w_delay >= 0;
         w_pending = axi_now.w_delay <= 0;
         if (axi_now.w_delay > 0)
@@ -855,7 +864,7 @@ always @(posedge s_axi_aclk) begin : axi_side
       s_axi_wstrb <= 4'($urandom);
     end
     if (ar_pending)
-      s_axi_araddr <= axi_now.kind == ACCESS_PAIR ? axi_now.read_addr : axi_now.addr;
+      s_axi_araddr <= axi_now.kind >= ACCESS_PAIR ? axi_now.read_addr : axi_now.addr;
     else if (junk_on)
       s_axi_araddr <= 12'($urandom);
   end
@@ -1314,7 +1323,7 @@ task automatic test_masks();
   wait_idle();
   check_intervals(0, measured, worst);
   check_counters(token_count, 0, 0, "masks");
-  summary = $sformatf("%0d tokens with masked and special weights", tokens_done);
+  summary = $sformatf("%0d tokens with masked and special weights and rounding probes", tokens_done);
 endtask
 
 // TILE OWNERSHIP
@@ -1527,6 +1536,7 @@ task automatic test_axil();
   int drops_before;
   int drops_start;
   int drops_end;
+  logic [31:0] previous;
   load_cases("axil");
   bring_up();
 
@@ -1660,6 +1670,24 @@ task automatic test_axil();
   if (access_rdata[id] !== 0)
     fail($sformatf("CLEAR with a read of TOKENS in the same cycle gave %h", access_rdata[id]));
 
+  // a write that arrives behind a read waits for the read's answer
+  previous = 1;
+  for (int delay = 1; delay < 4; delay++) begin
+    for (int ready = 0; ready < 3; ready++) begin
+      axi_start(ACCESS_READ_FIRST, REG_CTRL, 32'(!previous), 4'hF, REG_CTRL, delay, ready, id);
+      axi_wait(id);
+      if (access_rresp[id] !== OKAY || access_rdata[id] !== previous || access_bresp[id] !== OKAY)
+        fail($sformatf("write %0d cycles behind a read of CTRL %h: rdata %h rresp %b bresp %b", delay, previous,
+                       access_rdata[id], access_rresp[id], access_bresp[id]));
+      if (access_b_edge[id] <= access_r_edge[id])
+        fail($sformatf("write %0d cycles behind a read answered before the read", delay));
+      previous = !previous;
+      expect_read(REG_CTRL, previous, "CTRL after a write behind a read");
+    end
+  end
+  if (previous !== 1)
+    expect_write(REG_CTRL, 1, 4'hF, "COUNT_EN back on");
+
   // channel order, late ready, back to back
   axi_write(REG_CTRL, 0, 4'hF, resp, 3, 0);
   expect_read(REG_CTRL, 0, "write with AW before W");
@@ -1709,12 +1737,26 @@ task automatic test_axil();
 endtask
 
 // RESETS OF EACH DOMAIN
-task automatic check_first_read(string what);
+// The first accesses after a reset read CTRL rather than ID, whose value a stray request of offset 0 would also give.
+task automatic check_first_accesses(string what);
   int id;
-  axi_start(ACCESS_READ, REG_ID, 0, 0, 0, 0, 0, id);
-  axi_wait(id);
-  if (access_aborted[id] || (access_rresp[id] !== SLVERR && !(access_rresp[id] === OKAY && access_rdata[id] === ID_VALUE)))
-    fail($sformatf("%s: first read gave %h/%b", what, access_rdata[id], access_rresp[id]));
+  int tries;
+  tries = 0;
+  do begin
+    axi_start(ACCESS_READ, REG_CTRL, 0, 0, 0, 0, 0, id);
+    axi_wait(id);
+    tries++;
+  end while (access_rresp[id] === SLVERR && !access_aborted[id] && tries < 60);
+  if (access_aborted[id] || access_rresp[id] !== OKAY || access_rdata[id] !== 1)
+    fail($sformatf("%s: first read of CTRL gave %h/%b after %0d tries", what, access_rdata[id], access_rresp[id], tries));
+  expect_write(REG_CTRL, 1, 4'hF, {what, ": first write"});
+  expect_read(REG_CTRL, 1, {what, ": read after the first write"});
+endtask
+
+// A core reset must not repeat the last access, so it follows a write of COUNT_EN off.
+task automatic count_off();
+  expect_write(REG_CTRL, 0, 4'hF, "COUNT_EN off before a core reset");
+  counting = 1'b0;
 endtask
 
 task automatic push_ignored_traffic();
@@ -1758,6 +1800,7 @@ task automatic test_resets();
   join_none
   while (tokens_done < 10)
     cycles(1);
+  count_off();
   disable fork;
   fork
     row_reset(40);
@@ -1773,7 +1816,7 @@ task automatic test_resets();
         fail($sformatf("write during the core reset answered %b", resp));
     end
   join
-  check_first_read("after the core reset");
+  check_first_accesses("after the core reset");
   wait_core_ready("after the core reset");
   expect_read(REG_CTRL, 1, "CTRL after the core reset");
   check_counters(0, 0, 0, "after the core reset");
@@ -1802,14 +1845,14 @@ task automatic test_resets();
     aclk_cycles(1);
   aclk_cycles(2);
   axi_reset(8);
-  check_first_read("after the AXI reset in a read");
+  check_first_accesses("after the AXI reset in a read");
   wait_core_ready("after the AXI reset in a read");
   axi_start(ACCESS_WRITE, 12'h040, 32'h1234, 4'hF, 0, 0, 0, id);
   while (access_count <= id)
     aclk_cycles(1);
   aclk_cycles(3);
   axi_reset(8);
-  check_first_read("after the AXI reset in a write");
+  check_first_accesses("after the AXI reset in a write");
   wait_core_ready("after the AXI reset in a write");
   if (tokens_done == done + 32)
     fail("traffic ended before the AXI resets");
@@ -1903,10 +1946,11 @@ task automatic test_minreset();
   // core reset alone at 32 cycles in mid-traffic
   push_fill(0, -1, 0);
   push_image_tokens(0);
+  count_off();
   while (expect_queue.size() > 5)
     cycles(1);
   row_reset(32);
-  check_first_read("after the minimum core reset");
+  check_first_accesses("after the minimum core reset");
   check_clean("after the minimum core reset");
   run_tile("after the minimum core reset");
 
@@ -1919,20 +1963,21 @@ task automatic test_minreset();
   while (access_count <= id)
     aclk_cycles(1);
   axi_reset_min();
-  check_first_read("after the minimum AXI reset");
+  check_first_accesses("after the minimum AXI reset");
   wait_core_ready("after the minimum AXI reset");
   wait_idle();
 
   // both at their minimum together
   push_fill(0, -1, 0);
   push_image_tokens(0);
+  count_off();
   while (expect_queue.size() > 5)
     cycles(1);
   fork
     row_reset(32);
     axi_reset_min();
   join
-  check_first_read("after both minimum resets");
+  check_first_accesses("after both minimum resets");
   check_clean("after both minimum resets");
   run_tile("after both minimum resets");
 
@@ -1991,7 +2036,7 @@ task automatic test_minreset();
         if (!access_aborted[id] && access_rresp[id] !== OKAY && access_rresp[id] !== SLVERR)
           fail($sformatf("reset %0d at cycle %0d of a read: response %b", domain, k, access_rresp[id]));
       end
-      check_first_read($sformatf("sweep %0d/%0d", domain, k));
+      check_first_accesses($sformatf("sweep %0d/%0d", domain, k));
       wait_core_ready($sformatf("sweep %0d/%0d", domain, k));
       sweeps++;
     end
