@@ -117,7 +117,7 @@ early: place
 
 signoff: gds
 	signoff run signoff/prairie_cmb.toml -j $(THREADS)
-	$(MAKE) checks
+	$(MAKE) checks views
 
 # CONTINUOUS INTEGRATION
 # The function checks, the layout at full size through detailed routing and fill, the

@@ -12,6 +12,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC* *_SRAM}
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.15
+# The router writes a congestion report only where it finds congestion, so an old one must not stand.
+file delete -force $build/5_route_congestion.rpt $build/5_route_congestion_final.rpt
 global_route -congestion_report_file $build/5_route_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap

@@ -49,6 +49,8 @@ the route since then ends with no violation.
      - 1.92 um between stacked SRAMs
      - 0
 
-Still open: global routing leaves 6 cells one track over capacity, around the
-gap between the two lowest SRAMs of the west column, which detailed routing
-resolves.
+Global routing of route1 left 6 cells one track over capacity, at the edge
+of the second SRAM of the west column. With the gap between stacked SRAMs
+(route2 and after) global routing ends with no overflow. The route stage
+first kept an older congestion report when a run found none, which made the
+overflow look unchanged; it now removes the old reports before it routes.

@@ -40,7 +40,7 @@ the router's violations, and area is the placed standard-cell area.
      - +30.0
      - 0
      - -15.0
-     - 6
+     - 0
      - 0
      - 9,046
    * - full1
@@ -48,7 +48,7 @@ the router's violations, and area is the placed standard-cell area.
      - +14.8
      - 0
      - +0.5
-     - 6
+     - 0
      - 0
      - 9,046
    * - full2
@@ -56,7 +56,7 @@ the router's violations, and area is the placed standard-cell area.
      - +8.7
      - 0
      - +6.3
-     - 6
+     - 0
      - 0
      - 9,100
 
