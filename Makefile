@@ -24,7 +24,7 @@ include tools/checks_power.mk
 
 .PHONY: all test model formal sim sim-lanes2 synth units equiv equiv-routed \
         floorplan pdn place cts route finish gds views picture \
-        early signoff checks check-floorplan check-clock check-vt check-abutment check-power clean
+        early signoff checks check-floorplan check-clock check-vt check-abutment check-power check-models clean
 
 all: gds
 
@@ -108,6 +108,9 @@ check-power: power-activity
 	$(CHECK_ENV) POWER_DIR=$(POWER_DIR) POWER_PARASITICS=$(CHECK_PARASITICS) POWER_SPEF=$(POWER_SPEF) \
 	  openroad -no_splash -exit scripts/idle_power.tcl
 
+check-models:
+	$(CHECK_ENV) CHECK_SCRATCH=build/check_models MODELS_DIR=$(VIEWS_DIR) sta -no_splash -exit scripts/check_models.tcl
+
 checks: gds
 	$(MAKE) check-floorplan check-scan check-xprop check-clock check-vt check-abutment check-power
 
@@ -118,6 +121,7 @@ early: place
 signoff: gds
 	signoff run signoff/prairie_cmb.toml -j $(THREADS)
 	$(MAKE) checks views
+	$(MAKE) check-models
 
 # CONTINUOUS INTEGRATION
 # The function checks, the layout at full size through detailed routing and fill, the

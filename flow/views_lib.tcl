@@ -13,5 +13,6 @@ set_propagated_clock [all_clocks]
 # carry that buffer's delay, so the inputs are given a plain edge instead.
 set_input_transition 10 [all_inputs]
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Without -for_timing the extracted wires reach only the SPEF, and the model would be timed without them.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_timing_model -library_name prairie_cmb_$corner -cell_name prairie_cmb $views/prairie_cmb_$corner.lib

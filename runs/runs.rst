@@ -59,6 +59,14 @@ the router's violations, and area is the placed standard-cell area.
      - 0
      - 0
      - 9,100
+   * - full3
+     - sign-off, PASS
+     - +8.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 9,100
 
 Records
 =======
@@ -66,7 +74,8 @@ Records
 - ``first_synthesis.rst``: size by unit and the choice of ``LANES``.
 - ``first_layout.rst``: the trial placement and the routes that set the
   SRAM placement grid and gaps.
-- ``signoff_full2.rst``: the first whole sign-off runs.
+- ``signoff_full2.rst``: the first whole sign-off runs, up to the pass of
+  ``full3``.
 - ``checks.rst``: the project's own checks on the ``full2`` layout, and the
   bad inputs each was seen to fail on.
 - ``policy.rst``: the scheduler policy simulation that set the FIFO depth.

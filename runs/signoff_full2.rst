@@ -89,3 +89,34 @@ The survivors over all modules were a rounding sticky bit in the BF16
 rounding, the request synchronizer's first stage, a bound in the adder's
 alignment sticky, the multiplier's guard bit stuck at 1, and one bit of a
 pointer in the lead rule.
+
+full3
+=====
+
+``full3`` ran on the same layout (the DEF rebuilt from the later commits is
+byte for byte the one of ``full2``) with the bench of commit d9664ee, whose
+masks run carries rounding probes and whose reset runs start with accesses
+that a phantom request would upset. Every check passed or had nothing to
+judge, and the run wrote ``runs/signoff.csv``:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 954 s
+            note: survivor 32 (all): rtl/cmb_scheduler.sv:51: bit 0 of 'ptr[t]' inverted, in the logic of u_scheduler.lead
+            note: survivor 93 (control): rtl/cmb_sync.sv:13: u_answer_cdc.u_toggle_sync.out_sync inverted
+            note: survivor 112 (control): rtl/cmb_csr.sv:114: u_csr.fill_drops[22] stuck at 0
+    SIGNOFF PASS prairie_cmb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The three survivors stay listed here as weaknesses of the bench:
+
+- Survivor 32 changes one comparison of the lead rule (slot 3 against
+  slot 1). A copy of the reference scheduler with the same change never
+  differed from the right one over all 512 relative bank-offset patterns with
+  16 active-slot masks and over 20,000 random three-token streams, so no test
+  was found that shows it.
+- Survivor 93 inverts the answer synchronizer's output. The phantom answer
+  that it makes after a link reset arrives before any new request can start,
+  because the core-ready flag crosses later, so it always meets an idle slave.
+  This rests on reasoning, not on a proof.
+- Survivor 112 holds bit 22 of the fill-drop counter at 0, which no short
+  test reaches.
