@@ -67,5 +67,7 @@ $(CELL_MODELS): $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT
 # LAYOUT
 # Each stage runs as: $(PNR) SCRIPT LOG
 PNR = env PNR_THREADS=$(THREADS) tools/pnr.sh
+# Timing settings of the router's own that the hand-off views need
+export ROUTER_TIMING_TCL := tools/router_timing.tcl
 
 .DEFAULT_GOAL := $(tools_default_goal)
