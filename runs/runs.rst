@@ -78,4 +78,5 @@ Records
   ``full3``.
 - ``checks.rst``: the project's own checks on the ``full2`` layout, and the
   bad inputs each was seen to fail on.
+- ``views.rst``: the hand-off views and their match with sign-off timing.
 - ``policy.rst``: the scheduler policy simulation that set the FIFO depth.
