@@ -8,6 +8,7 @@ VIEWS_DIR := build/views
 THREADS ?= 8
 STAGE := scripts/run_stage.sh
 RTL := $(wildcard rtl/*.sv)
+CI_STEPS := test-model test-function test-lanes2 test-layout test-floorplan test-early test-routed test-equiv
 
 # LAYOUT CHECKS
 CHECK_DIR := build/checks_layout
@@ -22,7 +23,7 @@ include tools/tools.mk
 include tools/checks_sim.mk
 include tools/checks_power.mk
 
-.PHONY: all test model formal sim sim-lanes2 synth units equiv equiv-routed \
+.PHONY: all test $(CI_STEPS) model formal sim sim-lanes2 synth units equiv equiv-routed \
         floorplan pdn place cts route finish gds views picture \
         early signoff checks check-floorplan check-clock check-vt check-abutment check-power check-models clean
 
@@ -127,14 +128,35 @@ signoff: gds
 # The function checks, the layout at full size through detailed routing and fill, the
 # constraints on the placed layout, the layout checks of sign-off, and equivalence.
 test:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "test: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+test-model:
 	python3 -m pytest -q model/test_cmb_ref.py
+
+test-function:
 	signoff run signoff/prairie_cmb.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+
+test-lanes2:
 	$(MAKE) sim-lanes2
-	$(MAKE) finish
-	$(MAKE) check-floorplan
-	signoff run signoff/prairie_cmb.toml --early $(FLOW_BUILD)/3_place.def --out build/signoff/ci-early
+
+test-layout:
 	$(MAKE) gds
+
+test-floorplan:
+	$(MAKE) check-floorplan
+
+test-early:
+	signoff run signoff/prairie_cmb.toml --early $(FLOW_BUILD)/3_place.def --out build/signoff/ci-early
+
+test-routed:
 	signoff run signoff/prairie_cmb.toml -j $(THREADS) --only placement,macros,grid,routing,slack,constrained,sdc,exceptions --out build/signoff/ci-layout
+
+test-equiv:
 	$(MAKE) equiv-routed
 
 clean:
