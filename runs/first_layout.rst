@@ -24,7 +24,7 @@ SRAM pins
 =========
 
 The first detailed route stopped with no access point for any of the 2,224
-SRAM pins (``DRT-0073``). The SRAM column started 27.75 um up, which is not on
+SRAM pins. The SRAM column started 27.75 um up, which is not on
 the 48 nm M4 pitch, so no pin lay on an M4 track. The floorplan now puts each
 SRAM origin on that pitch.
 
