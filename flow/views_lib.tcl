@@ -1,4 +1,3 @@
-# One corner is loaded alone, so that the model carries that corner's clock-to-output delays.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/settings.tcl
 load_stage 6_final

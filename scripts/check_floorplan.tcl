@@ -1,5 +1,3 @@
-# Holds a placed or routed layout to the floorplan and scan targets of the specification.
-# usage: openroad -exit scripts/check_floorplan.tcl  (env CHECK_DEF, PLATFORM_DIR, CHECK_STAGE = placed|routed)
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {

@@ -1,6 +1,4 @@
 #!/bin/bash
-# Runs a flow stage only when the content of its inputs has changed since its last run.
-# usage: run_stage.sh STAMP OUTPUT INPUT... -- COMMAND...
 set -euo pipefail
 
 stamp=$1
