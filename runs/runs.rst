@@ -67,6 +67,14 @@ the router's violations, and area is the placed standard-cell area.
      - 0
      - 0
      - 9,100
+   * - clean
+     - ``make signoff``, PASS
+     - +8.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 9,100
 
 Records
 =======

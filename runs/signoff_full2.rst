@@ -120,3 +120,14 @@ The three survivors stay listed here as weaknesses of the bench:
   This rests on reasoning, not on a proof.
 - Survivor 112 holds bit 22 of the fill-drop counter at 0, which no short
   test reaches.
+
+clean
+=====
+
+``make signoff`` then ran end to end from a clean checkout of commit 96b353d:
+synthesis, the layout to GDS, the whole sign-off run, the project checks, the
+hand-off views and the model check. The layout came out the same DEF, byte for
+byte, as for ``full2`` and ``full3``. The run compared its figures with
+``runs/signoff.csv`` (``record``) and gave SIGNOFF PASS with 29 checks passed
+(``signoff/clean.txt``), and every project check passed with the figures of
+``checks.rst`` and ``views.rst``.
