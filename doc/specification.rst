@@ -456,9 +456,13 @@ Floorplan
 Size
 ----
 
-The plan sized the outline from an estimate of 80,000 cells. At RTL freeze
-the outline is derived again from the synthesized area, and the floorplan
-script takes these figures.
+The plan sized the outline from an estimate of 80,000 cells, which the design
+does not reach at the top of its sizing range. The planned size is now the
+synthesized one: about 52,000 cells at ``LANES = 4``, with the specification's
+ceiling of 104,000 cells (``cells``) at twice that count, and the outline
+derived at RTL freeze from the synthesized area, held as the specification's
+goal of at most 31,335 um\ :sup:`2` (``die_area_um2``). The floorplan script
+takes these figures.
 
 .. list-table::
    :header-rows: 1

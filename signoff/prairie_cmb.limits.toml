@@ -1,7 +1,7 @@
 # Prairie-CMB combine engine, hardened as one ASAP7 macro (level prairie_cmb)
 kind = "block"
 kit = "asap7"
-cells = 160000                    # ceiling: twice the planned 80,000 cells
+cells = 104000                    # ceiling: twice the 52,000 cells that synthesis gives at LANES = 4
 
 [limits]
 ir_drop_pct = 3.0                 # static drop per rail
@@ -98,3 +98,9 @@ max = 18.0
 [[goal]]
 figure = "bench_first_word_cycles"    # FIGURE first_word_cycles: descriptor arrival to first combined word, no collisions
 max = 20.0
+
+# OUTLINE AT RTL FREEZE
+# 158.328 x 197.910 um: height 1.25 times width, 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31335.0
