@@ -88,7 +88,7 @@ views: gds
 	done
 
 picture:
-	PICTURE_GDS=$(FLOW_BUILD)/6_final.gds PICTURE_PNG=runs/layout.png $(PYTHON_EXE) flow/picture.py
+	PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_PNG=runs/layout.png $(PYTHON_EXE) flow/picture.py
 
 # PROJECT CHECKS
 check-floorplan: place
