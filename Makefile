@@ -25,7 +25,7 @@ include tools/checks_power.mk
 
 .PHONY: all test $(CI_STEPS) model formal sim sim-lanes2 synth units equiv equiv-routed \
         floorplan pdn place cts route finish gds views picture \
-        early signoff checks check-floorplan check-clock check-vt check-abutment check-power check-models clean
+        early signoff checks check-floorplan check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
 
 all: gds
 
@@ -79,12 +79,15 @@ gds: finish
 	$(STAGE) $(FLOW_BUILD)/gds.stamp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6.stamp flow/gds_merge.py -- $(PYTHON_EXE) flow/gds_merge.py $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.gds
 
 # HAND-OFF VIEWS
-# Each Liberty model comes from a session with its corner alone.
+# Each Liberty model comes from a session with its corner alone, and each SDC from one with its mode alone.
 views: gds
 	mkdir -p $(VIEWS_DIR)
 	VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl $(VIEWS_DIR)/views.log
 	for corner in SS TT FF; do \
 	  VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(PNR) flow/views_lib.tcl $(VIEWS_DIR)/views_$$corner.log || exit 1; \
+	done
+	for mode in func shift; do \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$$mode sta -no_splash -exit flow/views_sdc.tcl > $(VIEWS_DIR)/views_$$mode.log 2>&1 || exit 1; \
 	done
 
 picture:
@@ -112,6 +115,12 @@ check-power: power-activity
 check-models:
 	$(CHECK_ENV) CHECK_SCRATCH=build/check_models MODELS_DIR=$(VIEWS_DIR) sta -no_splash -exit scripts/check_models.tcl
 
+check-lef:
+	$(CHECK_ENV) CHECK_LEF=$(VIEWS_DIR)/prairie_cmb.lef openroad -python -no_splash scripts/check_lef_view.py
+
+check-sdc:
+	$(CHECK_ENV) CHECK_SCRATCH=build/check_sdc_views MODELS_DIR=$(VIEWS_DIR) sta -no_splash -exit scripts/check_sdc_views.tcl
+
 checks: gds
 	$(MAKE) check-floorplan check-scan check-xprop check-clock check-vt check-abutment check-power
 
@@ -122,7 +131,7 @@ early: place
 signoff: gds
 	signoff run signoff/prairie_cmb.toml -j $(THREADS)
 	$(MAKE) checks views
-	$(MAKE) check-models
+	$(MAKE) check-models check-lef check-sdc
 
 # CONTINUOUS INTEGRATION
 # The function checks, the layout at full size through detailed routing and fill, the

@@ -55,17 +55,64 @@ Power
 
 - The block's supply pins are its M7 straps, ``VDD`` and ``VSS``. The chip's
   M8 and M9 grid lands on them, and signals stay on M1 to M7.
-- The specification's 3% static IR-drop limit is measured from the M7 pins
-  inward, with each SRAM at 2 mW. The drop in the chip's M8 and M9 grid adds to
-  it, so the chip grid must keep its own part of the drop small enough that
-  the sum stays within the chip's budget.
+- The specification's 3% static IR-drop limit applies to each rail of the
+  macro, measured from its M7 pins inward with each SRAM at 2 mW. The drop in
+  the chip's M8 and M9 grid is the chip's own budget and comes on top.
 - Idle instances (attention layers) stop their pipelines with four root clock
   gates. The SRAMs stay clocked with chip enable low.
 
 Hand-off views
 ==============
 
-``make views`` builds the GDS, LEF, netlist, SPEF, SDC and the Liberty models
-at SS, TT and FF from the routed macro. Each Liberty model is written in a
-session with one corner loaded, so the fast view keeps the fast clock-to-output
-delays.
+``make views`` writes every view from the routed macro. Each Liberty model is
+written in a session with its corner alone, so the fast view keeps the fast
+clock-to-output delays, and each SDC in a session with its mode alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - view
+     - corner or mode
+     - check that covers it
+   * - ``prairie_cmb.gds``
+     - none
+     - A copy of the GDS that sign-off's ``drc`` and ``lvs`` read.
+   * - ``prairie_cmb.lef``
+     - none
+     - ``make check-lef``: the abstract's size is the die, on which sign-off
+       measures the outline goal (``die_area_um2``), and all 827 ports have
+       the routed layout's shapes, on which ``make check-abutment`` joins the
+       descriptor pins of two instances.
+   * - ``prairie_cmb.v``
+     - none
+     - Written from the routed database, as is the netlist that ``make
+       equiv-routed`` proves equal to the RTL.
+   * - ``prairie_cmb.spef``
+     - all corners
+     - Extracted with the platform's rules. ``make check-models`` and ``make
+       check-sdc`` time the netlist with it. Sign-off extracts its own.
+   * - ``prairie_cmb_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - SS, TT, FF
+     - ``make check-models``: every port arc within 3% (or 2 ps) of flat
+       timing of the routed netlist.
+   * - ``prairie_cmb_func.sdc``
+     - ``func``
+     - ``make check-sdc``: the SDC and the project's own ``func``
+       constraints give every timed endpoint the same slack, setup at SS and
+       hold at FF.
+   * - ``prairie_cmb_shift.sdc``
+     - ``shift``
+     - ``make check-sdc``, as for ``func``.
+
+The SDCs hold the port budgets as input and output delays against one
+register's clock pin, the one whose arrival lies nearest the mean arrival of
+the port registers at SS and FF. Sign-off picks that pin again in each
+session, so its budgets can differ from the SDC's by the few picoseconds
+between two such registers.
+
+In ``shift`` mode, OpenSTA passes no clock edge through a clock gate whose
+test enable is held high. With ``prairie_cmb_shift.sdc`` it times 2,963
+endpoints, against 23,309 with ``prairie_cmb_func.sdc``, and leaves the
+registers behind the clock gates (the lanes, most of the banks and the
+realignment FIFOs) untimed. Sign-off times them in its own ``shift`` mode.

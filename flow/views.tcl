@@ -9,10 +9,6 @@ write_abstract_lef -bloat_occupied_layers $views/prairie_cmb.lef
 write_verilog $views/prairie_cmb.v
 file copy -force $build/6_final.gds $views/prairie_cmb.gds
 
-# PARASITICS AND CONSTRAINTS
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+# PARASITICS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/prairie_cmb.spef
-write_sdc -no_timestamp $views/prairie_cmb.sdc

@@ -45,3 +45,58 @@ of ``s_axi_awvalid`` scaled by 1.1 took that arc from 1.9% to 7.9%.
 The layout flow itself still times these gates jointly. Against sign-off
 that is only ever pessimistic, and the layout meets timing at sign-off, so
 the flow was left as it is.
+
+Hand-off constraints by mode
+============================
+
+The first SDC view was written from the layout flow's constraints, in which
+``scan_en`` is left free and cut from timing, so it matched neither sign-off
+mode. ``make views`` now writes ``prairie_cmb_func.sdc`` and
+``prairie_cmb_shift.sdc`` from ``constraints/func.sdc`` and
+``constraints/shift.sdc``, each in a session of its own with the routed
+netlist, its SPEF and both corners loaded. ``make check-sdc`` times the
+routed netlist twice per mode, once with the project's constraints and once
+with the hand-off SDC, and compares the slack of every timed endpoint, setup
+at SS and hold at FF, within 0.5 ps.
+
+The first try wrote the SDCs from the router's session. There the port
+budgets' reference pin came out as ``u_fill_port.bank_write[0]``, a register
+behind a clock gate, where OpenSTA picks an ungated one. In ``shift`` the
+gate's test enable is held high, OpenSTA passes no edge through it, and every
+core input of the shift SDC went untimed:
+
+::
+
+    shift SS: clk>clk                worst   2178.83 ps, hand-off   4359.88 ps, at u_fill_port.in_data[69]$_DFF
+    CHECK FAIL
+
+The SDCs are now written by OpenSTA, the timer that sign-off uses. The router's
+session also wrote the driving cell with the slow library's name, which a
+fast-corner session lacks, so the library name is dropped. On the routed
+macro of commit 35796f5 the check then passed:
+
+::
+
+    func SS: 23309 endpoints compared, worst setup 7.01 ps at u_fill_port.in_data[69]$_DFFE_PP_/D, 0 differ
+    func FF: 23250 endpoints compared, worst hold 4.10 ps at u_fill_port.word_data[7]$_DFF_P_/SI, 0 differ
+    shift SS: 2963 endpoints compared, worst setup 459.74 ps at u_answer_cdc.dst_data[7]$_DFFE_PP_/D, 0 differ
+    shift FF: 2904 endpoints compared, worst hold 6.79 ps at u_axil_slave.read_ready$_SDFF_PP0_/D, 0 differ
+    CHECK PASS
+
+These slacks come from OpenSTA on the platform's extraction and differ from
+sign-off's by about 2 ps. A ``func`` SDC with its ``set_case_analysis`` line
+removed failed the check (10,916 endpoints differ at SS, the scan enables
+timed by the hand-off SDC only). A ``func`` SDC without the SRAM derates
+passed it: no endpoint's worst path at SS or FF runs through an SRAM output,
+so those two lines change no slack that the check compares. This is a
+weakness of the check, which compares timing, not the text of the
+constraints.
+
+LEF abstract
+============
+
+``make check-lef`` reads the LEF view beside the routed DEF. The abstract is
+158.328 by 197.910 um, the die, and all 827 ports have the same shapes on the
+same layers (the supply ports on M7), so the outline goal and the abutment
+check, both measured on the layout, hold for the view. A copy of the LEF with
+``desc_in_row[3]`` moved up by 48 nm failed it.
