@@ -7,10 +7,12 @@ import sys
 import klayout.db as db
 
 # Sign-off checks the die in square windows of a sixteenth of its width. Each window's GDS
-# holds the whole die's boundary and the shapes clipped a little beyond the window, so the
-# window is found from the middle of the clipped shapes.
+# holds the die's boundary, the cells and wires that touch the window, and the upper metal
+# clipped a little beyond it. The window is found from the widest clipped extent of M4 to M7
+# and their vias in each direction, since a window at the die's edge may hold only a sliver
+# of one layer.
 COLUMNS = 16
-BOUNDARY = (235, 0)
+CLIPPED = [(40, 0), (45, 0), (50, 0), (55, 0), (60, 0), (65, 0), (70, 0)]
 
 
 def fail(message):
@@ -26,27 +28,20 @@ def window_of(path):
     die = top.dbbox()
     step = die.width() / COLUMNS
     rows = math.ceil(round(die.height() / step, 6))
-    common = None
-    union = db.DBox()
+    boxes = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if (info.layer, info.datatype) == BOUNDARY:
-            continue
         region = db.Region(top.begin_shapes_rec(index))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        if box.width() > 2 * step or box.height() > 2 * step:
-            continue
-        union += box
-        common = box if common is None else common & box
-    if union.empty():
-        raise ValueError(f"{path} holds no clipped shape")
-    middle = (common if common is not None and not common.empty() else union).center()
-    column = int((middle.x - die.left) / step)
-    row = int((middle.y - die.bottom) / step)
+        if not region.is_empty():
+            boxes[(info.layer, info.datatype)] = region.bbox().to_dtype(layout.dbu)
+    across = [boxes[layer] for layer in CLIPPED if layer in boxes and boxes[layer].width() < 1.2 * step]
+    upward = [boxes[layer] for layer in CLIPPED if layer in boxes and boxes[layer].height() < 1.2 * step]
+    if not across or not upward:
+        raise ValueError(f"{path} holds no clipped metal")
+    column = int((max(across, key=lambda box: box.width()).center().x - die.left) / step)
+    row = int((max(upward, key=lambda box: box.height()).center().y - die.bottom) / step)
     if not (0 <= column < COLUMNS and 0 <= row < rows):
-        raise ValueError(f"{path}: middle {middle} lies off the die")
+        raise ValueError(f"{path}: window ({column}, {row}) lies off the die")
     return (column, row), COLUMNS * rows
 
 
