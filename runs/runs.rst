@@ -75,6 +75,38 @@ the router's violations, and area is the placed standard-cell area.
      - 0
      - 0
      - 9,100
+   * - release-try
+     - sign-off ``--release``, PASS
+     - +8.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 9,100
+   * - release
+     - ``make signoff``, PASS
+     - +8.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 9,100
+   * - release
+     - sign-off ``--release``, PASS
+     - +8.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 9,100
+   * - drc seeds 1 to 9
+     - sign-off ``drc`` only, PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 9,100
 
 Records
 =======
@@ -88,3 +120,5 @@ Records
   bad inputs each was seen to fail on.
 - ``views.rst``: the hand-off views and their match with sign-off timing.
 - ``policy.rst``: the scheduler policy simulation that set the FIFO depth.
+- ``release.rst``: release 1.0 from a clean checkout, the worst paths, the
+  DRC windows of further seeded runs and the proofs of two surviving mutants.

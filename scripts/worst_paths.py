@@ -75,7 +75,8 @@ def describe(path):
         pins = [1000 * (float(point[1]) - edge) for point in points if point[3].endswith("/CLK")]
         return f"{pins[-1]:.0f} ps" if pins else "none"
 
-    return (f"{len(data)} points on the data path, {holds} hold buffers, SRAM pins: {' '.join(srams) or 'none'}; "
+    pin = data[-1][3].rsplit("/", 1)[-1] if data and "/" in data[-1][3] else "port"
+    return (f"ends at {pin}, {len(data)} points on the data path, {holds} hold buffers, SRAM pins: {' '.join(srams) or 'none'}; "
             f"launch clock {arrival(clock, 0.0)} through gates {gates(clock)}, "
             f"capture clock {arrival(path['capture'], path['edge'])} through gates {gates(path['capture'])}")
 

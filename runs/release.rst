@@ -1,0 +1,236 @@
+===========
+Release 1.0
+===========
+
+The release commit 1263e65 was cloned into a new folder with an empty
+``build/`` and signed off there in two runs, one after the other, with
+``THREADS = 8``:
+
+- ``make signoff`` (33 minutes): synthesis, the layout to GDS, the whole
+  sign-off run, the project checks, the hand-off views and their checks. The
+  routed DEF is the one of every earlier clean run, byte for byte (SHA-256
+  ``07fd85a3...``). Sign-off gave SIGNOFF PASS with 29 checks passed
+  (``signoff/release_make.txt``), and all eleven project checks passed
+  (``signoff/release_checks.txt``).
+- ``signoff run signoff/prairie_cmb.toml --release -j 8 --out
+  build/signoff/release`` (16 minutes) on the same build: SIGNOFF PASS with
+  29 checks passed and ``release`` set in its report
+  (``signoff/release.txt``). ``signoff/pending`` is empty, so nothing was
+  open.
+
+::
+
+    PASS  slack        42 of 42 items passed, 190 s
+            note: paths that touch fakeram_256x64 are estimates: the timing views are typical only
+    PASS  drc          3 of 3 items passed, 790 s
+            note: the deck ran on 64 of the die's 320 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 907 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS prairie_cmb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A first ``--release`` run on the working checkout of commit 35796f5, with
+the layout built earlier (``release-try`` in the table of runs), had passed
+the same way. Both runs of the release give the same items, notes and
+figures: setup +8.7 ps in ``func``
+at SS, hold +6.3 ps at FF, ``die_area_um2`` 31,335 against the goal of
+31,335, and 52,159 cells against the ceiling of 104,000.
+
+Worst paths
+===========
+
+``scripts/worst_paths.py`` reads the release run's own timing reports
+(``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``). For a path from an
+input port, the launch clock is that of the register which sign-off's SDC
+takes as the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 43 14 22
+
+   * - mode, corner
+     - slack
+     - start and end
+     - unit
+     - clocks (launch, capture)
+   * - func SS setup
+     - +8.7 ps
+     - ``fill_valid`` to ``u_fill_port.in_data[69]``
+     - fill port
+     - 244, 207 ps
+   * - func SS setup
+     - +8.9 ps
+     - ``fill_valid`` to ``u_fill_port.in_data[49]``
+     - fill port
+     - 244, 206 ps
+   * - func SS setup
+     - +9.9 ps
+     - ``fill_valid`` to ``u_fill_port.in_data[63]``
+     - fill port
+     - 244, 206 ps
+   * - func SS setup
+     - +10.6 ps
+     - ``fill_valid`` to ``u_fill_port.in_data[61]``
+     - fill port
+     - 244, 206 ps
+   * - func SS setup
+     - +12.7 ps
+     - ``fill_valid`` to ``u_fill_port.in_data[125]``
+     - fill port
+     - 244, 207 ps
+   * - func FF hold
+     - +6.3 ps
+     - ``u_fill_port.in_data[6]`` to ``u_fill_port.word_data[7]`` (SI)
+     - fill port
+     - 128, 140 ps
+   * - func FF hold
+     - +6.5 ps
+     - ``s_axi_arvalid`` to ``u_axil_slave.read_ready``
+     - AXI slave
+     - 28, 33 ps
+   * - func FF hold
+     - +6.8 ps
+     - ``u_realign.lane_value[3]`` to ``u_realign.lane_value[5]`` (SI)
+     - realignment
+     - 122, 143 ps
+   * - func FF hold
+     - +6.8 ps
+     - ``u_realign.lane_value[0]`` to ``u_realign.lane_value[1]`` (SI)
+     - realignment
+     - 123, 142 ps
+   * - func FF hold
+     - +7.0 ps
+     - ``u_desc_link.west_weight[72]`` to ``u_desc_queue.entry_weight[7][121]`` (SI)
+     - descriptor queue
+     - 121, 152 ps
+   * - shift SS setup
+     - +462.2 ps
+     - ``u_answer_cdc.src_held[7]`` to ``u_answer_cdc.dst_data[7]``
+     - answer handshake
+     - 0 ps, none (maximum delay)
+   * - shift FF hold
+     - +6.3 ps
+     - ``u_fill_port.in_data[6]`` to ``u_fill_port.word_data[7]`` (SI)
+     - fill port
+     - 128, 140 ps
+
+What limits each of them:
+
+- The setup paths are limited by the port budget. ``fill_valid`` arrives
+  333 ps after the mean clock arrival, and the fill port's input registers
+  sit on an early branch of the tree, clocked 37 ps before that mean. The
+  logic is one ``AO32`` gate behind four buffers and inverters of the input's
+  fanout tree, and the three or four hold buffers that the zero minimum input
+  delay needs at FF take 145 ps of the worst path. No SRAM pin, clock gate or
+  wire across an SRAM column lies on these paths.
+- Four of the five hold paths are scan stitches, a register's output wired
+  straight to the next register's scan input. Each ends behind a clock gate
+  whose branch arrives 12 to 31 ps after the launching register's clock
+  (``u_gate_fill``, ``u_gate_lanes``, ``u_gate_queue``), and the stitch's
+  delay covers that skew with 6 to 7 ps to spare. The fifth is the AXI
+  read-valid input, held by its zero minimum input delay.
+- In ``shift`` at SS the worst setup path is the answer word's crossing from
+  ``clk`` to ``s_axi_aclk``, bounded by its 666.7 ps maximum delay in both
+  modes, with 462 ps to spare. The shift paths proper have over 2.1 ns at
+  200 MHz.
+- In ``shift`` at FF the worst hold path is the same scan stitch as in
+  ``func``, since the tree and the stitches do not change with the mode.
+
+DRC over more of the die
+========================
+
+A sign-off run checks 64 of the die's 320 windows, about 9.9 um square. Nine
+further ``drc`` runs on the same GDS, each with its own ``--seed`` and
+``--out``, drew other windows. ``scripts/drc_windows.py`` places each run's
+windows on the die from their clipped upper metal and counts them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows
+     - not checked before
+     - judged markers
+     - stock markers
+   * - release runs, default draw
+     - 64
+     - 64
+     - 0
+     - 24,804
+   * - seed 1
+     - 64
+     - 40
+     - 0
+     - 24,443
+   * - seed 2
+     - 64
+     - 33
+     - 0
+     - 24,786
+   * - seed 3
+     - 64
+     - 25
+     - 0
+     - 24,379
+   * - seed 4
+     - 64
+     - 13
+     - 0
+     - 25,043
+   * - seed 5
+     - 64
+     - 10
+     - 0
+     - 24,889
+   * - seed 6
+     - 64
+     - 14
+     - 0
+     - 23,453
+   * - seed 7
+     - 64
+     - 4
+     - 0
+     - 25,577
+   * - seed 8
+     - 64
+     - 6
+     - 0
+     - 24,445
+   * - seed 9
+     - 64
+     - 2
+     - 0
+     - 24,023
+
+In all, 211 distinct windows were checked, and none had a marker in a judged
+rule. The stock markers lie in the 14 rules that stock blocks break too,
+which sign-off counts and does not judge. The draws seldom take a window that
+lies mostly over an SRAM (12 of 108 such windows were drawn), so the last
+seeds added only two to six windows each. Of the 109 windows that no run
+checked, 96 lie mostly over an SRAM, a black box that the deck sees only by
+its LEF pins, and 13 lie in the channels and the centre column. The map shows
+the die with north up and ``#`` for a checked window:
+
+::
+
+    #.##.######.##..
+    ..#..######.##.#
+    ..##.#####.###..
+    ..##.#########..
+    #.##.#####..##..
+    ..##.#.###..##..
+    ..##.######.##..
+    ..##.#####..##..
+    .####.#####.##..
+    .###.######.##..
+    ###...####..##..
+    #.##..#####.##..
+    ..##.######.##..
+    ..##.######.##..
+    #.##.######.##..
+    ..##..####..##..
+    ..##.######.##..
+    ..##.######.##..
+    ################
+    ################
