@@ -139,9 +139,10 @@ What limits each of them:
 DRC over more of the die
 ========================
 
-A sign-off run checks 64 of the die's 320 windows, about 9.9 um square. Nine
-further ``drc`` runs on the same GDS, each with its own ``--seed`` and
-``--out``, drew other windows. ``scripts/drc_windows.py`` places each run's
+A sign-off run checks 64 of the die's 320 windows, about 9.9 um square.
+Thirteen further ``drc`` runs, each with its own ``--seed`` and ``--out``,
+drew other windows. They read the GDS of the working build, which differs
+from the release build's only in the date stamps of its headers. ``scripts/drc_windows.py`` places each run's
 windows on the die from their clipped upper metal and counts them:
 
 .. list-table::
@@ -202,35 +203,56 @@ windows on the die from their clipped upper metal and counts them:
      - 2
      - 0
      - 24,023
+   * - seed 10
+     - 64
+     - 3
+     - 0
+     - 24,739
+   * - seed 11
+     - 64
+     - 7
+     - 0
+     - 23,053
+   * - seed 12
+     - 64
+     - 3
+     - 0
+     - 24,155
+   * - seed 13
+     - 64
+     - 0
+     - 0
+     - 24,204
 
-In all, 211 distinct windows were checked, and none had a marker in a judged
+In all, 224 distinct windows were checked, and none had a marker in a judged
 rule. The stock markers lie in the 14 rules that stock blocks break too,
 which sign-off counts and does not judge. The draws seldom take a window that
-lies mostly over an SRAM (12 of 108 such windows were drawn), so the last
-seeds added only two to six windows each. Of the 109 windows that no run
-checked, 96 lie mostly over an SRAM, a black box that the deck sees only by
-its LEF pins, and 13 lie in the channels and the centre column. The map shows
-the die with north up and ``#`` for a checked window:
+lies mostly over an SRAM (16 of 108 such windows were drawn), so the last
+seeds added none to seven windows each. Of the 96 windows that no run
+checked, 92 lie mostly over an SRAM, a black box that the deck sees only by
+its LEF pins, and four lie in the channels and the centre column (columns 3,
+5 and 10 of the map, counted from 0 at the west edge). The map shows the die
+with north up and ``#`` for a checked window:
 
 ::
 
     #.##.######.##..
-    ..#..######.##.#
+    ..##.######.##.#
     ..##.#####.###..
     ..##.#########..
-    #.##.#####..##..
-    ..##.#.###..##..
-    ..##.######.##..
-    ..##.#####..##..
-    .####.#####.##..
+    ####.######.##..
     .###.######.##..
-    ###...####..##..
-    #.##..#####.##..
+    ..##.######.##..
+    ..##.######.##..
+    .####.#####.##.#
+    .###.######.##..
+    ###..######.##..
+    #.##.######.##..
     ..##.######.##..
     ..##.######.##..
     #.##.######.##..
-    ..##..####..##..
+    ..##.#####..##..
     ..##.######.##..
-    ..##.######.##..
+    .###.######.##..
     ################
     ################

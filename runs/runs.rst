@@ -99,7 +99,7 @@ the router's violations, and area is the placed standard-cell area.
      - 0
      - 0
      - 9,100
-   * - drc seeds 1 to 9
+   * - drc seeds 1 to 13
      - sign-off ``drc`` only, PASS
      - n/a
      - n/a
