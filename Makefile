@@ -23,7 +23,7 @@ include tools/tools.mk
 include tools/checks_sim.mk
 include tools/checks_power.mk
 
-.PHONY: all test $(CI_STEPS) model formal sim sim-lanes2 synth units equiv equiv-routed \
+.PHONY: all test $(CI_STEPS) model formal survivors sim sim-lanes2 synth units equiv equiv-routed \
         floorplan pdn place cts route finish gds views picture \
         early signoff checks check-floorplan check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
 
@@ -38,6 +38,9 @@ sim-lanes2:
 
 formal:
 	$(MAKE) -f formal/formal.mk formal
+
+survivors:
+	$(MAKE) -f formal/survivors.mk survivors
 
 model:
 	$(MAKE) -f model/murphi/model.mk model

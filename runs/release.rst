@@ -136,6 +136,55 @@ What limits each of them:
 - In ``shift`` at FF the worst hold path is the same scan stitch as in
   ``func``, since the tree and the stitches do not change with the mode.
 
+Surviving mutants
+=================
+
+Survivors 32 and 93 were taken to formal proofs on their own units, each
+against a copy carrying the mutation (``make survivors``, files in
+``formal/survivors``). The mutated copies are written at build time by sed
+rules that stop if a pattern no longer matches, so no mutated RTL is
+committed.
+
+Survivor 93 inverts the output of the answer synchronizer
+(``u_answer_cdc.u_toggle_sync``). The unit is the reset and register-link
+part of ``prairie_cmb``: the reset synchronizers, the AXI4-Lite slave, both
+handshakes and the register block, with the answer data a free word shared
+by both copies. Both clocks are free, the resets keep the low times of the
+interface document, and the AXI master holds its valid signals and payload
+until ready. Every AXI output and every request signal on the core side is
+compared in every step. abc pdr proved the two copies equal in 35 s. A cover
+run reached the phantom answer inside the unit, so the assumptions do not
+hide it, and the same miter with the inversion moved to the request
+synchronizer failed at step 1 in about 1 s. **Survivor 93 is proven
+equivalent.**
+
+Survivor 32 flips bit 0 of the ``ptr[1]`` read in one comparison of the lead
+rule, slot 3 against slot 1. The mutated netlist shows that read feeding only
+that comparison. The unit is ``cmb_scheduler`` under the assumptions of the
+existing proof harness, and the proof has two steps:
+
+- The miter step compares every output of both copies, and the scheduler's
+  state, in every cycle. It assumes the lead bound below and was proven by
+  smtbmc with z3 (k-induction, depth 2) in 140 s. ``rd_addr`` has no reset,
+  so it is excused in the one cycle after the power-up reset, where the proof
+  shows ``rd_ce`` low in both copies. A copy with the whole (3,1) comparison
+  inverted failed this miter at step 1.
+- The lead bound states that, whenever slot 3 could request with slots 1 and
+  3 active, the flipped bit cannot change the comparison. No engine decided
+  it. abc pdr ran up to 50 minutes four times and stopped undecided at frame
+  10 to 22, and smtbmc k-induction with pairwise and then three-slot
+  invariants on the pointer spread failed induction on states that are
+  unreachable as a whole. A four-slot table of the 994 reachable states
+  stalled the solver. A BMC run was clean to step 13.
+
+**Survivor 32 stays open.** Its miter step holds only together with the lead
+bound, which is undecided, so ``make survivors`` fails at its lead step
+(``TIMEOUT`` after 30 minutes) and is not a pass. A model of the scheduler's
+rules in Python found the lead of slot 3 over an active slot 1 never above
+one pointer step, where the mutant differs only at three or four, which
+agrees with the earlier comparison of the reference scheduler, but it is a
+guide and not a proof. Survivor 112 stays listed as it was.
+
 DRC over more of the die
 ========================
 
