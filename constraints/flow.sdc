@@ -1,4 +1,4 @@
-source constraints/func.sdc
+source constraints/layout.sdc
 
 # The layout flow leaves the scan enable free, so the scan inputs of the flops are timed
 # beside their data inputs and get hold repair too. Sign-off times the two modes apart.

@@ -1,3 +1,7 @@
+# GRADE
+# The crossing bounds follow the core period: constraints/grade.sdc.
+source constraints/grade.sdc
+
 # CLOCKS
 create_clock -name clk -period 5000 [get_ports clk]
 create_clock -name s_axi_aclk -period 5000 [get_ports s_axi_aclk]
@@ -57,13 +61,13 @@ set_output_delay {*}$axi -min 0 $axi_outputs
 # RESETS
 # Both reset pins assert the synchronizers' flops asynchronously and are released through
 # two flops, so the pins carry no clock. The path is bounded to one core period instead.
-set_max_delay 666.667 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
 
 # CLOCK CROSSINGS
 # The tester may run the two clocks at any phase, so the functional crossings keep the bounds
 # of functional mode. Scan chains never cross, since each chain stays on one clock.
-set_max_delay 666.667 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks s_axi_aclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks s_axi_aclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks s_axi_aclk]
-set_max_delay 666.667 -ignore_clock_latency -from [get_clocks s_axi_aclk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks s_axi_aclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks s_axi_aclk] -to [get_clocks clk]

@@ -2,18 +2,25 @@ include = "signoff/prairie_cmb.limits.toml"
 design = "design.json"
 patience = 2
 
+# A run can judge another build: -D flow=build/other -D synth=build/other_synth
+[vars]
+flow = "build/flow"
+synth = "build/synth"
+
 [files]
-synth = "build/synth/prairie_cmb.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$synth/prairie_cmb.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CMB_GRADE = "1500" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CMB_GRADE = "1500" }
 
 [[macro]]
 name = "fakeram_256x64"
