@@ -25,7 +25,7 @@ SS_LIBS := $(foreach vt,LVT SLVT,\
 # SYNTHESIS
 SYNTH_DIR := build/synth
 SYNTH_ENV = env SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SS_LIBS)" \
-            SYNTH_SDC=constraints/func.sdc SYNTH_PARAMETERS=LANES=$(LANES) SYNTH_THREADS=4
+            SYNTH_SDC=constraints/layout.sdc SYNTH_PARAMETERS=LANES=$(LANES) SYNTH_THREADS=4
 SYNTH_RUN = $(SYNTH_ENV) SYNTH_OUT=$(SYNTH_DIR) $(SYNTH) tools/synth.tcl
 SYNTH_UNITS_RUN = $(SYNTH_ENV) SYNTH_OUT=$(SYNTH_DIR)/units SYNTH_UNITS=1 $(SYNTH) tools/synth.tcl
 
