@@ -20,6 +20,16 @@ proc read_layout {} {
 }
 
 if {![info exists ::env(CLOCK_CORNER)]} {
+  # GRADE
+  # The sessions inherit CMB_GRADE, which the constraints need for the core period.
+  if {![info exists ::env(CMB_GRADE)] || $::env(CMB_GRADE) eq ""} {
+    puts "CMB_GRADE is not set, so the constraints give no core period"
+    puts "CHECK FAIL"
+    exit 1
+  }
+  set grade $::env(CMB_GRADE)
+  puts "grade $grade"
+
   # ONE SESSION PER MODE AND CORNER
   # Each mode and corner is timed in a session of its own, as sign-off does, so that
   # no latency mixes corners and each mode reads its own constraints.
@@ -85,6 +95,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
 
   # SUMMARY OVER MODES AND CORNERS
   set failures 0
+  set func_period ""
   set worst_insertion 0.0
   set worst_spread 0.0
   set worst_pair 0.0
@@ -114,6 +125,9 @@ if {![info exists ::env(CLOCK_CORNER)]} {
           puts "$mode $corner: $line"
         }
       }
+      if {$mode eq "func"} {
+        set func_period [dict get $found period]
+      }
       if {$corner eq $binding_corner} {
         set worst_insertion [expr {max($worst_insertion, [dict get $found max_latency])}]
         set worst_spread [expr {max($worst_spread, [dict get $found spread])}]
@@ -128,19 +142,22 @@ if {![info exists ::env(CLOCK_CORNER)]} {
   set report $scratch/clock_func_$binding_corner.log
   if {[file exists $report]} {
     foreach line [split [exec cat $report] \n] {
-      if {[regexp {^(early|late|tree|sinks|slew) } $line]} {
+      if {[regexp {^(early|late|tree|sinks|slew|left) } $line]} {
         puts "func $binding_corner: $line"
       }
     }
+  }
+  if {$func_period ne ""} {
+    puts "grade $grade: clk period [format %.3f $func_period] ps in func mode"
   }
   puts "FIGURE clock_insertion_ps [format %.1f $worst_insertion]"
   puts "FIGURE clock_skew_ps [format %.1f $worst_spread]"
   puts "FIGURE clock_pair_skew_ps [format %.1f $worst_pair]"
   if {$failures} {
-    puts "CHECK FAIL"
+    puts "CHECK FAIL (grade $grade)"
     exit 1
   }
-  puts "CHECK PASS"
+  puts "CHECK PASS (grade $grade)"
   exit 0
 }
 
@@ -163,6 +180,7 @@ read_layout
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+set period [get_property [get_clocks clk] period]
 
 # OpenSTA passes no rising edge through an ICG whose test enable is held at 1, so shift mode
 # would lose every gated register. The tree's delays don't depend on that pin: release it here.
@@ -179,7 +197,8 @@ if {$::env(CLOCK_PARASITICS) eq "placement"} {
 }
 
 # CLOCK NETWORK
-# Walk from the clk port through buffers, inverters and clock gates.
+# Walk from the clk port through buffers, inverters and clock gates. Every other cell input
+# on the way is a sink of the tree.
 set block [ord::get_db_block]
 set misses 0
 proc miss {message} {
@@ -194,6 +213,7 @@ set widest 0
 set widest_net ""
 set nets [list [[$block findBTerm clk] getNet]]
 set seen {}
+set tree_sinks {}
 while {[llength $nets]} {
   set net [lindex $nets 0]
   set nets [lrange $nets 1 end]
@@ -213,6 +233,7 @@ while {[llength $nets]} {
     } elseif {[regexp {^(BUF|HB|CKINV|INV)} $name]} {
       incr buffers
     } else {
+      dict set tree_sinks [string map {\\ {}} [$iterm getName]] $name
       continue
     }
     foreach output [[$iterm getInst] getITerms] {
@@ -228,20 +249,76 @@ if {$buffers == 0} {
 }
 
 # SINKS
-# Register and SRAM clock pins of clk. Clock gates drive the tree and are no sinks.
+# Every register and SRAM clock pin of clk, port registers included. Clock gates drive the
+# tree and are no sinks. The timer's list is compared with the walk, so that neither can
+# drop a sink unseen.
+set clock_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    dict set clock_pins [get_full_name $pin] $pin
+  }
+}
+set any_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set any_clock_pins [get_full_name $pin] 1
+}
+foreach {name master} $tree_sinks {
+  if {[dict exists $clock_pins $name]} continue
+  if {[dict exists $any_clock_pins $name]} {
+    miss "$name hangs on the clk tree but is not timed by clk"
+  } else {
+    puts "NOTE clk reaches $name of $master, which is no register"
+  }
+}
+set unwalked {}
+foreach name [dict keys $clock_pins] {
+  if {![dict exists $tree_sinks $name]} {
+    lappend unwalked $name
+  }
+}
+if {[llength $unwalked]} {
+  puts "NOTE [llength $unwalked] sinks lie beyond cells the walk does not pass, first [lindex $unwalked 0]"
+}
+
+# Port registers capture from a data port or launch to one.
+set data_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {![string match scan_* $name] && $name ni {clk s_axi_aclk rst_n s_axi_aresetn}} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend data_outputs $port
+  }
+}
+set port_cells {}
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
+                     [get_fanin -to $data_outputs -startpoints_only -only_cells -flat]] {
+  dict set port_cells [get_full_name $cell] 1
+}
+
 set latency {}
+set groups [dict create "port registers" {} "other registers" {} "SRAM clock pins" {}]
 set worst_slew 0.0
 set worst_slew_pin ""
-foreach pin [all_registers -clock clk -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match ICG* [get_property $cell ref_name]]} continue
+dict for {name pin} $clock_pins {
   set arrival [get_property $pin arrival_max_rise]
-  set name [get_full_name $pin]
   if {$arrival eq "" || abs($arrival) > 1e6} {
     miss "$name has no clock arrival"
     continue
   }
   dict set latency $name $arrival
+  set cell [get_cells -of_objects $pin]
+  if {[string match fakeram* [get_property $cell ref_name]]} {
+    dict lappend groups "SRAM clock pins" $arrival
+  } elseif {[dict exists $port_cells [get_full_name $cell]]} {
+    dict lappend groups "port registers" $arrival
+  } else {
+    dict lappend groups "other registers" $arrival
+  }
   set slew [get_property $pin slew_max]
   if {$slew > $worst_slew} {
     set worst_slew $slew
@@ -256,13 +333,24 @@ set ranked [lsort -real -stride 2 -index 1 $latency]
 set min_latency [lindex $ranked 1]
 set max_latency [lindex $ranked end]
 set spread [expr {$max_latency - $min_latency}]
-set macros 0
-foreach pin [dict keys $latency] {
-  if {[string match */clk $pin]} {
-    incr macros
+dict set groups "all sinks" [dict values $latency]
+
+puts [format "sinks %-16s %6s %9s %9s" group count min_ps max_ps]
+dict for {group arrivals} $groups {
+  if {[llength $arrivals]} {
+    puts [format "sinks %-16s %6d %9.1f %9.1f" $group [llength $arrivals] \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  } else {
+    puts [format "sinks %-16s %6d" $group 0]
   }
 }
-puts "sinks [dict size $latency] ($macros SRAM clock pins), late latency [format %.1f $min_latency] to [format %.1f $max_latency] ps"
+set left_out "$gates clock gates"
+foreach clock [all_clocks] {
+  if {[get_property $clock name] ne "clk"} {
+    append left_out ", [llength [all_registers -clock $clock -clock_pins]] register clock pins of [get_property $clock name]"
+  }
+}
+puts "left out: $left_out"
 foreach {pin time} [lrange $ranked 0 9] {
   puts "early [format %7.1f $time] $pin"
 }
@@ -319,6 +407,6 @@ if {$spread > $max_skew} {
 if {$pair_skew > $max_skew} {
   miss "register-pair skew [format %.1f $pair_skew] ps over $max_skew ps"
 }
-foreach {key value} [list min_latency $min_latency max_latency $max_latency spread $spread pair_skew $pair_skew slew $worst_slew misses $misses done 1] {
+foreach {key value} [list period $period min_latency $min_latency max_latency $max_latency spread $spread pair_skew $pair_skew slew $worst_slew misses $misses done 1] {
   puts "RESULT $key $value"
 }

@@ -6,9 +6,20 @@ set max_share [expr {[info exists ::env(POWER_MAX_IDLE_PCT)] ? $::env(POWER_MAX_
 
 proc give_up {message} {
   puts $message
-  puts "CHECK FAIL"
+  if {[info exists ::grade]} {
+    puts "CHECK FAIL (grade $::grade)"
+  } else {
+    puts "CHECK FAIL"
+  }
   exit 1
 }
+
+# GRADE
+if {![info exists ::env(CMB_GRADE)] || $::env(CMB_GRADE) eq ""} {
+  give_up "CMB_GRADE is not set, so the constraints give no core period"
+}
+set grade $::env(CMB_GRADE)
+puts "grade $grade, activity from $power_dir"
 
 # ACTIVITY RUNS
 # Both simulations must have run their whole window on the netlist.
@@ -21,6 +32,7 @@ foreach run {load idle} {
   foreach line [split $text \n] {
     if {[string match "POWER WINDOW*" $line]} {
       puts $line
+      regexp {cycles of (\S+) ps} $line -> simulated($run)
     }
   }
   if {![regexp -line {^POWER RUN PASS$} $text]} {
@@ -53,6 +65,19 @@ read_def $layout
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+
+# Both runs must have clocked the netlist at the period of this grade's constraints. The
+# benches round the period to whole picoseconds.
+set period [get_property [get_clocks clk] period]
+puts "grade $grade: clk period [format %.3f $period] ps in constraints/func.sdc"
+foreach run {load idle} {
+  if {![info exists simulated($run)]} {
+    give_up "the $run simulation gave no clock period"
+  }
+  if {abs($simulated($run) - $period) > 1.0} {
+    give_up "the $run simulation ran clk at $simulated($run) ps, not at [format %.3f $period] ps"
+  }
+}
 
 # PARASITICS
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
@@ -122,8 +147,6 @@ puts "FIGURE idle_power_pct [format %.1f $share]"
 puts "FIGURE load_cell_power_mw [format %.3f [expr {$cells(load) * 1e3}]]"
 puts "FIGURE idle_cell_power_mw [format %.3f [expr {$cells(idle) * 1e3}]]"
 if {$share > $max_share} {
-  puts "idle standard-cell power [format %.1f $share] % of full load, over $max_share %"
-  puts "CHECK FAIL"
-  exit 1
+  give_up "idle standard-cell power [format %.1f $share] % of full load, over $max_share %"
 }
-puts "CHECK PASS"
+puts "CHECK PASS (grade $grade)"

@@ -8,10 +8,20 @@ module prairie_cmb_power_idle_tb;
   logic s_axi_aclk = 1'b0;
   logic rst_n = 1'b0;
   logic s_axi_aresetn = 1'b0;
+  real clk_period_ns;
 
-  always begin
-    #0.333 clk = 1'b1;
-    #0.334 clk = 1'b0;
+  // The core period comes from +period_ns, rounded to whole picoseconds as in the bench.
+  initial begin : clock_core
+    int period_ps;
+    int low_ps;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 0.666667;
+    period_ps = int'(clk_period_ns * 1000.0);
+    low_ps = period_ps / 2;
+    forever begin
+      #(low_ps / 1000.0) clk = 1'b1;
+      #((period_ps - low_ps) / 1000.0) clk = 1'b0;
+    end
   end
 
   initial begin
@@ -102,8 +112,8 @@ module prairie_cmb_power_idle_tb;
     window_open = 1'b1;
     repeat (window_cycles) @(posedge clk);
     #0.1;
-    $display("POWER WINDOW idle %0d clk cycles from %.1f ns to %.1f ns, %0d cycles with outputs not at rest",
-             window_cycles, opened_ns, $realtime, busy_cycles);
+    $display("POWER WINDOW idle %0d clk cycles of %.3f ps from %.1f ns to %.1f ns, %0d cycles with outputs not at rest",
+             window_cycles, ($realtime - opened_ns) * 1000.0 / window_cycles, opened_ns, $realtime, busy_cycles);
     if (busy_cycles > 0)
       $display("POWER RUN FAIL: outputs moved or a tile was not free while idle");
     else

@@ -36,8 +36,9 @@ module prairie_cmb_power_load_tb;
     window_open = 1'b1;
     repeat (window_cycles) @(posedge clk);
     #0.1;
-    $display("POWER WINDOW load %0d clk cycles from %.1f ns to %.1f ns, %0d result beats, %0d tokens done, %0d words checked, %0d errors",
-             window_cycles, opened_ns, $realtime, window_beats, tokens_done, words_checked, errors);
+    $display("POWER WINDOW load %0d clk cycles of %.3f ps from %.1f ns to %.1f ns, %0d result beats, %0d tokens done, %0d words checked, %0d errors",
+             window_cycles, ($realtime - opened_ns) * 1000.0 / window_cycles, opened_ns, $realtime, window_beats, tokens_done,
+             words_checked, errors);
     if (errors > 0 || window_beats < window_cycles / 2)
       $display("POWER RUN FAIL: the workload did not run cleanly through the window (first error: %s)", first_error);
     else
