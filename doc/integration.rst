@@ -66,14 +66,18 @@ Hand-off views
 
 ``make views`` writes every view from the routed macro. Each Liberty model is
 written in a session with its corner alone, so the fast view keeps the fast
-clock-to-output delays, and each SDC in a session with its mode alone.
+clock-to-output delays, and each SDC in a session with one mode at one grade.
+The layout, netlist, parasitics and Liberty models serve both grades. The SDCs
+of a grade differ only in the core period and the budgets that follow it
+(``constraints/grade.sdc``), and the 1.5 GHz pair keeps the names of
+release 1.0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 62
+   :widths: 24 18 58
 
    * - view
-     - corner or mode
+     - corner, mode or grade
      - check that covers it
    * - ``prairie_cmb.gds``
      - none
@@ -83,36 +87,57 @@ clock-to-output delays, and each SDC in a session with its mode alone.
      - ``make check-lef``: the abstract's size is the die, on which sign-off
        measures the outline goal (``die_area_um2``), and all 827 ports have
        the routed layout's shapes, on which ``make check-abutment`` joins the
-       descriptor pins of two instances.
+       descriptor pins of two instances. The outline and every pin (name,
+       layer, shape and offset, supply pins on M7) must also equal those of
+       release 1.0 in ``scripts/release10_pins.txt``, so the view drops into
+       a chip built around that release.
    * - ``prairie_cmb.v``
      - none
      - Written from the routed database, as is the netlist that ``make
        equiv-routed`` proves equal to the RTL.
    * - ``prairie_cmb.spef``
      - all corners
-     - Extracted with the platform's rules. ``make check-models`` and ``make
-       check-sdc`` time the netlist with it. Sign-off extracts its own.
+     - Extracted with the platform's rules. ``make check-models`` and the
+       ``func`` part of ``make check-sdc`` time the netlist with it.
+       Sign-off extracts its own.
    * - ``prairie_cmb_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - SS, TT, FF
      - ``make check-models``: every port arc within 3% (or 2 ps) of flat
-       timing of the routed netlist.
-   * - ``prairie_cmb_func.sdc``
-     - ``func``
+       timing of the routed netlist, under the ``func`` constraints of each
+       grade.
+   * - ``prairie_cmb_func.sdc``, ``prairie_cmb_1600_func.sdc``
+     - ``func`` at 1.5 and 1.6 GHz
      - ``make check-sdc``: the SDC and the project's own ``func``
-       constraints give every timed endpoint the same slack, setup at SS and
-       hold at FF.
-   * - ``prairie_cmb_shift.sdc``
-     - ``shift``
-     - ``make check-sdc``, as for ``func``.
+       constraints at the same grade give every timed endpoint the same
+       slack within 0.5 ps, setup at SS and hold at FF.
+   * - ``prairie_cmb_shift.sdc``, ``prairie_cmb_1600_shift.sdc``
+     - ``shift`` at 1.5 and 1.6 GHz
+     - ``make check-sdc``: with the SDC and the kit's Liberty, OpenSTA times
+       the same endpoints as the sign-off run of that grade on the same
+       layout, with the same slack, setup at SS and hold at FF.
 
 The SDCs hold the port budgets as input and output delays against one
 register's clock pin, the one whose arrival lies nearest the mean arrival of
 the port registers at SS and FF. Sign-off picks that pin again in each
 session, so its budgets can differ from the SDC's by the few picoseconds
-between two such registers.
+between two such registers. ``make check-sdc`` allows a path from an input or
+to an output that difference, measured between the two pins, on top of
+0.5 ps. On the release layout the core clock's two pins lie 0.51 ps apart at
+SS and 0.62 ps at FF.
 
-In ``shift`` mode, OpenSTA passes no clock edge through a clock gate whose
-test enable is held high. With ``prairie_cmb_shift.sdc`` it times 2,963
-endpoints, against 23,309 with ``prairie_cmb_func.sdc``, and leaves the
-registers behind the clock gates (the lanes, most of the banks and the
-realignment FIFOs) untimed. Sign-off times them in its own ``shift`` mode.
+Shift mode holds ``scan_en`` high. The shift SDCs hold it at the 10,912 scan
+flops' ``SE`` pins rather than at the port, leave the ``SE`` pins of the four
+root clock gates free and make paths from ``scan_en`` false, since it is
+static during shift. Held at the port, the value would reach the gates'
+``SE`` pins as well. The kit's ICG has a fall-only ``CLK`` to ``GCLK`` arc
+with the condition ``(ENA) + (!ENA * SE)``, and once that condition is true
+OpenSTA disables the unconditional arc beside it, which is the only one that
+passes a rising edge. The registers behind the gates (the lanes, most of the
+banks and the realignment FIFOs) would then go untimed. With the port held,
+OpenSTA timed 2,963 setup endpoints, against 23,309 at sign-off, whose timer
+reads a copy of the SEQ Liberty without that condition. A free gate passes
+the clock as an open one does, so no enable value is needed.
+
+``scripts/release10_pins.txt`` is generated from the DEF of release 1.0 by
+``scripts/record_pins.py`` (``openroad -python`` with ``PLATFORM_DIR`` set)
+and is not edited by hand.

@@ -6,6 +6,7 @@ from openroad import Design, Tech
 platform = os.environ["PLATFORM_DIR"]
 layout = os.environ.get("CHECK_DEF", "build/flow/6_final.def")
 abstract = os.environ.get("CHECK_LEF", "build/views/prairie_cmb.lef")
+release = os.environ.get("CHECK_PINS", "scripts/release10_pins.txt")
 failures = []
 
 
@@ -19,7 +20,7 @@ def finish():
     os._exit(1 if failures else 0)
 
 
-for path in (layout, abstract):
+for path in (layout, abstract, release):
     if not os.path.isfile(path):
         failures.append(f"no file {path}")
 if failures:
@@ -61,6 +62,7 @@ for mterm in master.getMTerms():
                 continue
             boxes.append((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
     abstract_pins[mterm.getName()] = sorted(boxes)
+view_pins = dict(abstract_pins)
 
 # SIZE
 # The abstract's size is the die, so the outline goal measured on the layout holds for the view.
@@ -88,5 +90,47 @@ for name, boxes in sorted(layout_pins.items()):
     compared += 1
 for name in abstract_pins:
     failures.append(f"{name} is in the abstract but not in the layout")
-print(f"{compared} ports compared")
+print(f"{compared} ports compared with the layout")
+
+# RELEASE 1.0
+# The view must drop into a chip built around release 1.0, so its outline and every pin's
+# shapes must equal those recorded from that release by scripts/record_pins.py.
+units = None
+outline = None
+recorded = {}
+with open(release) as table:
+    for line in table:
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "units" and len(words) == 2:
+            units = int(words[1])
+        elif words[0] == "outline" and len(words) == 3:
+            outline = (int(words[1]), int(words[2]))
+        elif words[0] == "pin" and len(words) == 7:
+            recorded.setdefault(words[1], []).append((words[2], *map(int, words[3:])))
+        else:
+            failures.append(f"{release}: unread line '{line.strip()}'")
+if units != dbu or outline is None or not recorded:
+    failures.append(f"{release} holds no units of {dbu} per um, outline or pins")
+    finish()
+if size != outline:
+    failures.append(f"abstract is {size[0] / dbu} x {size[1] / dbu} um, release 1.0 is {outline[0] / dbu} x {outline[1] / dbu} um")
+compared = 0
+for name, boxes in sorted(recorded.items()):
+    if name not in view_pins:
+        failures.append(f"{name} of release 1.0 is missing from the abstract")
+        continue
+    view = view_pins.pop(name)
+    if name in ("VDD", "VSS"):
+        view = [box for box in view if box[0] == "M7"]
+    boxes = sorted(boxes)
+    if boxes != view:
+        moved = [box for box in view if box not in boxes][:1]
+        kept = [box for box in boxes if box not in view][:1]
+        failures.append(f"{name}: abstract {len(view)} shapes, release 1.0 {len(boxes)}, first apart: {moved} against {kept}")
+    compared += 1
+for name in view_pins:
+    failures.append(f"{name} is in the abstract but not in release 1.0")
+print(f"{compared} ports compared with release 1.0 ({release})")
 finish()

@@ -2,6 +2,7 @@ set platform $::env(PLATFORM_DIR)
 set scratch [expr {[info exists ::env(CHECK_SCRATCH)] ? $::env(CHECK_SCRATCH) : "build/check_models"}]
 set views [expr {[info exists ::env(MODELS_DIR)] ? $::env(MODELS_DIR) : "build/views"}]
 set corners [expr {[info exists ::env(MODELS_CORNERS)] ? $::env(MODELS_CORNERS) : "SS TT FF"}]
+set grades [expr {[info exists ::env(MODELS_GRADES)] ? $::env(MODELS_GRADES) : "1500 1600"}]
 set netlist $views/prairie_cmb.v
 set spef $views/prairie_cmb.spef
 set limit_pct 3.0
@@ -26,25 +27,33 @@ proc fail {message} {
 }
 
 if {![info exists ::env(MODELS_CORNER)]} {
-  # ONE SESSION PER CORNER AND SIDE
+  # ONE SESSION PER GRADE, CORNER AND SIDE
+  # One model serves both grades, so it is compared with flat timing under the constraints of each.
+  if {![llength $grades] || ![llength $corners]} {
+    fail "no grade or corner to compare"
+  }
   foreach file [concat $netlist $spef [lmap corner $corners { string cat $views/prairie_cmb_$corner.lib }]] {
     if {![file exists $file]} {
       fail "missing $file"
     }
   }
   set jobs {}
-  foreach corner $corners {
-    lappend jobs [list $corner flat] [list $corner model]
+  set cases {}
+  foreach grade $grades {
+    foreach corner $corners {
+      lappend jobs [list $grade $corner flat] [list $grade $corner model]
+      lappend cases $grade $corner
+    }
   }
   set start [clock seconds]
   set running {}
   while {[llength $jobs] || [llength $running]} {
-    while {[llength $jobs] && [llength $running] < 3} {
-      lassign [lindex $jobs 0] corner side
+    while {[llength $jobs] && [llength $running] < 4} {
+      lassign [lindex $jobs 0] grade corner side
       set jobs [lrange $jobs 1 end]
-      set log $scratch/${corner}_$side.log
-      file delete $log.rc $scratch/${corner}_$side.arcs
-      set command "env MODELS_CORNER=$corner MODELS_SIDE=$side"
+      set log $scratch/${grade}_${corner}_$side.log
+      file delete $log.rc $scratch/${grade}_${corner}_$side.arcs
+      set command "env CMB_GRADE=$grade MODELS_CORNER=$corner MODELS_SIDE=$side"
       append command " timeout 600 sta -no_splash -threads 1 -exit [info script] > $log 2>&1; echo \$? > $log.rc"
       exec sh -c $command &
       lappend running $log
@@ -61,13 +70,13 @@ if {![info exists ::env(MODELS_CORNER)]} {
   puts "sessions took [expr {[clock seconds] - $start}] s"
 
   # COMPARISON
-  proc read_arcs {corner side} {
+  proc read_arcs {grade corner side} {
     global scratch
-    set log $scratch/${corner}_$side.log
+    set log $scratch/${grade}_${corner}_$side.log
     set rc [string trim [exec cat $log.rc]]
-    set file $scratch/${corner}_$side.arcs
+    set file $scratch/${grade}_${corner}_$side.arcs
     if {$rc != 0 || ![file exists $file]} {
-      puts "$corner $side: session failed (exit $rc), see $log"
+      puts "$grade $corner $side: session failed (exit $rc), see $log"
       return ""
     }
     set arcs [dict create]
@@ -80,9 +89,10 @@ if {![info exists ::env(MODELS_CORNER)]} {
 
   set failures 0
   set worst_pct 0.0
-  foreach corner $corners {
-    set flat [read_arcs $corner flat]
-    set model [read_arcs $corner model]
+  foreach {grade corner} $cases {
+    set label "$grade $corner"
+    set flat [read_arcs $grade $corner flat]
+    set model [read_arcs $grade $corner model]
     if {$flat eq "" || $model eq ""} {
       incr failures
       continue
@@ -92,7 +102,7 @@ if {![info exists ::env(MODELS_CORNER)]} {
     set rows {}
     dict for {arc reference} $flat {
       if {![dict exists $model $arc]} {
-        puts "$corner: $arc is timed flat ([format %.1f $reference] ps) but has no arc in the model"
+        puts "$label: $arc is timed flat ([format %.1f $reference] ps) but has no arc in the model"
         incr misses
         continue
       }
@@ -107,11 +117,12 @@ if {![info exists ::env(MODELS_CORNER)]} {
     }
     dict for {arc value} $model {
       if {![dict exists $flat $arc]} {
-        puts "$corner: $arc is in the model ([format %.1f $value] ps) but not timed flat"
+        puts "$label: $arc is in the model ([format %.1f $value] ps) but not timed flat"
         incr misses
       }
     }
-    set out [open $scratch/${corner}_compare.txt w]
+    set table $scratch/${grade}_${corner}_compare.txt
+    set out [open $table w]
     puts $out [format "%-24s %-10s %10s %10s %9s %8s" port arc model_ps flat_ps error_ps error_pct]
     foreach row [lsort -real -decreasing -index 0 $rows] {
       lassign $row pct error_ps arc value reference
@@ -129,16 +140,16 @@ if {![info exists ::env(MODELS_CORNER)]} {
     foreach row [lrange [lsort -real -decreasing -index 0 $rows] 0 9] {
       lassign $row pct error_ps arc value reference
       if {$pct > $limit_pct} {
-        puts [format "%s: %s model %.1f ps, flat %.1f ps, error %.1f ps (%.1f %%)" $corner $arc $value $reference $error_ps $pct]
+        puts [format "%s: %s model %.1f ps, flat %.1f ps, error %.1f ps (%.1f %%)" $label $arc $value $reference $error_ps $pct]
       }
     }
     if {$compared == 0} {
-      puts "$corner: no arc compared"
+      puts "$label: no arc compared"
       incr misses
     }
     puts [format "%s: %d arcs compared, worst %.2f %% at %s, worst %.2f ps at %s, %d failing, table in %s" \
-            $corner $compared $corner_pct $pct_arc $corner_ps $ps_arc $misses $scratch/${corner}_compare.txt]
-    puts [format "FIGURE model_arc_error_pct_%s %.2f" $corner $corner_pct]
+            $label $compared $corner_pct $pct_arc $corner_ps $ps_arc $misses $table]
+    puts [format "FIGURE model_arc_error_pct_%s_%s %.2f" $corner $grade $corner_pct]
     set worst_pct [expr {max($worst_pct, $corner_pct)}]
     if {$misses} {
       incr failures
@@ -156,6 +167,7 @@ if {![info exists ::env(MODELS_CORNER)]} {
 # LIBRARIES OF ONE CORNER
 set corner $::env(MODELS_CORNER)
 set side $::env(MODELS_SIDE)
+set grade $::env(CMB_GRADE)
 set lib_dir $platform/lib/NLDM
 foreach vt {LVT SLVT RVT} {
   foreach group {AO OA SIMPLE} {
@@ -193,7 +205,7 @@ if {$side eq "flat"} {
     lappend connections ".$name\($name\)"
   }
   $ports finish
-  set wrapper $scratch/model_top_$corner.v
+  set wrapper $scratch/model_top_${grade}_$corner.v
   set out [open $wrapper w]
   puts $out "module model_top ([join $names {, }]);"
   puts $out [join $declarations \n]
@@ -259,7 +271,7 @@ proc timed {port} {
   expr {[llength [find_timing_paths -from $port -path_delay min_max]] > 0}
 }
 
-set out [open $scratch/${corner}_$side.arcs.part w]
+set out [open $scratch/${grade}_${corner}_$side.arcs.part w]
 set untimed {}
 foreach item [concat $inputs $outputs] {
   lassign $item port period
@@ -281,5 +293,5 @@ foreach item [concat $inputs $outputs] {
   }
 }
 close $out
-file rename -force $scratch/${corner}_$side.arcs.part $scratch/${corner}_$side.arcs
+file rename -force $scratch/${grade}_${corner}_$side.arcs.part $scratch/${grade}_${corner}_$side.arcs
 puts "ports: [llength $inputs] inputs, [llength $outputs] outputs, untimed: $untimed"
