@@ -24,7 +24,7 @@ include tools/checks_sim.mk
 include tools/checks_power.mk
 
 .PHONY: all test $(CI_STEPS) model formal survivors sim sim-lanes2 synth units equiv equiv-routed \
-        floorplan pdn place cts route finish gds views picture \
+        floorplan pdn place cts grt route eco finish gds views picture \
         early signoff checks check-floorplan check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
 
 all: gds
@@ -72,38 +72,60 @@ place: pdn
 cts: place
 	$(STAGE) $(FLOW_BUILD)/4.stamp $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/3.stamp flow/cts.tcl -- $(PNR) flow/cts.tcl $(FLOW_BUILD)/4_cts.log
 
-route: cts
-	$(STAGE) $(FLOW_BUILD)/5.stamp $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/4.stamp flow/route.tcl -- $(PNR) flow/route.tcl $(FLOW_BUILD)/5_route.log
+grt: cts
+	$(STAGE) $(FLOW_BUILD)/5_1.stamp $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/4.stamp flow/grt.tcl -- $(PNR) flow/grt.tcl $(FLOW_BUILD)/5_1_grt.log
 
-finish: route
-	$(STAGE) $(FLOW_BUILD)/6.stamp $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/5.stamp flow/finish.tcl -- $(PNR) flow/finish.tcl $(FLOW_BUILD)/6_finish.log
+route: grt
+	$(STAGE) $(FLOW_BUILD)/5.stamp $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_1.stamp flow/route.tcl -- $(PNR) flow/route.tcl $(FLOW_BUILD)/5_route.log
+
+eco: route
+	$(STAGE) $(FLOW_BUILD)/5_3.stamp $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5.stamp flow/eco.tcl -- $(PNR) flow/eco.tcl $(FLOW_BUILD)/5_3_eco.log
+
+finish: eco
+	$(STAGE) $(FLOW_BUILD)/6.stamp $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/5_3.stamp flow/finish.tcl -- $(PNR) flow/finish.tcl $(FLOW_BUILD)/6_finish.log
 
 gds: finish
 	$(STAGE) $(FLOW_BUILD)/gds.stamp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6.stamp flow/gds_merge.py -- $(PYTHON_EXE) flow/gds_merge.py $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.gds
 
 # HAND-OFF VIEWS
-# Each Liberty model comes from a session with its corner alone, and each SDC from one with its mode alone.
+# Each Liberty model comes from a session with its corner alone, and each SDC from one with its mode and
+# grade alone. The 1.5 GHz SDCs keep the names of release 1.0.
+SDC_GRADES := 1500:prairie_cmb 1600:prairie_cmb_1600
+# check-sdc holds the shift SDCs to the sign-off run of their grade on the same layout.
+SIGNOFF_RUN_1500 ?= build/signoff/prairie_cmb
+SIGNOFF_RUN_1600 ?= build/signoff/prairie_cmb_1600
 views: gds
 	mkdir -p $(VIEWS_DIR)
 	VIEWS_DIR=$(VIEWS_DIR) $(PNR) flow/views.tcl $(VIEWS_DIR)/views.log
 	for corner in SS TT FF; do \
 	  VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(PNR) flow/views_lib.tcl $(VIEWS_DIR)/views_$$corner.log || exit 1; \
 	done
-	for mode in func shift; do \
-	  VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$$mode sta -no_splash -exit flow/views_sdc.tcl > $(VIEWS_DIR)/views_$$mode.log 2>&1 || exit 1; \
+	for grade in $(SDC_GRADES); do \
+	  for mode in func shift; do \
+	    CMB_GRADE=$${grade%%:*} VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$$mode VIEW_SDC=$(VIEWS_DIR)/$${grade#*:}_$$mode.sdc \
+	      sta -no_splash -exit flow/views_sdc.tcl > $(VIEWS_DIR)/views_$${grade%%:*}_$$mode.log 2>&1 || exit 1; \
+	  done; \
 	done
 
 picture:
 	PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_PNG=runs/layout.png $(PYTHON_EXE) flow/picture.py
 
 # PROJECT CHECKS
+# The clock and power checks judge each grade in GRADES, each in a folder of its own.
+GRADES ?= 1500 1600
+CHECK_THREADS ?= 4
+
 check-floorplan: place
 	$(CHECK_ENV) CHECK_DEF=$(FLOW_BUILD)/1_floorplan.def CHECK_STAGE=floorplan openroad -no_splash -exit scripts/check_floorplan.tcl
 	$(CHECK_ENV) CHECK_DEF=$(FLOW_BUILD)/3_place.def CHECK_STAGE=placed openroad -no_splash -exit scripts/check_floorplan.tcl
 
 check-clock:
-	mkdir -p $(CHECK_DIR)
-	$(CHECK_ENV) CLOCK_PARASITICS=$(CHECK_PARASITICS) CLOCK_SPEF=$(CLOCK_SPEF) openroad -no_splash -exit scripts/check_clock_tree.tcl
+	@failed=; \
+	for grade in $(GRADES); do \
+	  $(CHECK_ENV) CHECK_SCRATCH=$(CHECK_DIR)/grade_$$grade CMB_GRADE=$$grade CLOCK_PARASITICS=$(CHECK_PARASITICS) CLOCK_SPEF=$(CLOCK_SPEF) \
+	    openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/check_clock_tree.tcl || failed="$$failed $$grade"; \
+	done; \
+	test -z "$$failed" || { echo "check-clock failed at grade$$failed"; exit 1; }
 
 check-vt:
 	$(CHECK_ENV) python3 scripts/check_vt.py
@@ -111,9 +133,15 @@ check-vt:
 check-abutment:
 	$(CHECK_ENV) openroad -python -no_splash scripts/check_abutment.py
 
-check-power: power-activity
-	$(CHECK_ENV) POWER_DIR=$(POWER_DIR) POWER_PARASITICS=$(CHECK_PARASITICS) POWER_SPEF=$(POWER_SPEF) \
-	  openroad -no_splash -exit scripts/idle_power.tcl
+check-power:
+	@failed=; \
+	for grade in $(GRADES); do \
+	  power_dir=$(CHECK_DIR)/grade_$$grade/power; \
+	  $(MAKE) --no-print-directory power-activity CMB_GRADE=$$grade POWER_DIR=$$power_dir && \
+	  $(CHECK_ENV) CMB_GRADE=$$grade POWER_DIR=$$power_dir POWER_PARASITICS=$(CHECK_PARASITICS) POWER_SPEF=$(POWER_SPEF) \
+	    openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/idle_power.tcl || failed="$$failed $$grade"; \
+	done; \
+	test -z "$$failed" || { echo "check-power failed at grade$$failed"; exit 1; }
 
 check-models:
 	$(CHECK_ENV) CHECK_SCRATCH=build/check_models MODELS_DIR=$(VIEWS_DIR) sta -no_splash -exit scripts/check_models.tcl
@@ -122,7 +150,8 @@ check-lef:
 	$(CHECK_ENV) CHECK_LEF=$(VIEWS_DIR)/prairie_cmb.lef openroad -python -no_splash scripts/check_lef_view.py
 
 check-sdc:
-	$(CHECK_ENV) CHECK_SCRATCH=build/check_sdc_views MODELS_DIR=$(VIEWS_DIR) sta -no_splash -exit scripts/check_sdc_views.tcl
+	$(CHECK_ENV) CHECK_SCRATCH=build/check_sdc_views MODELS_DIR=$(VIEWS_DIR) SDC_GRADES="$(SDC_GRADES)" \
+	  SIGNOFF_RUN_1500=$(SIGNOFF_RUN_1500) SIGNOFF_RUN_1600=$(SIGNOFF_RUN_1600) sta -no_splash -exit scripts/check_sdc_views.tcl
 
 checks: gds
 	$(MAKE) check-floorplan check-scan check-xprop check-clock check-vt check-abutment check-power
@@ -130,9 +159,12 @@ checks: gds
 # SIGN-OFF
 early: place
 	signoff run signoff/prairie_cmb.toml --early $(FLOW_BUILD)/3_place.def --out build/signoff/early
+	signoff run signoff/prairie_cmb_1600.toml --early $(FLOW_BUILD)/3_place.def --out build/signoff/early-1600
 
+# Both grades judge the one layout, each into its own folder (build/signoff/NAME).
 signoff: gds
 	signoff run signoff/prairie_cmb.toml -j $(THREADS)
+	signoff run signoff/prairie_cmb_1600.toml -j $(THREADS)
 	$(MAKE) checks views
 	$(MAKE) check-models check-lef check-sdc
 
@@ -164,9 +196,11 @@ test-floorplan:
 
 test-early:
 	signoff run signoff/prairie_cmb.toml --early $(FLOW_BUILD)/3_place.def --out build/signoff/ci-early
+	signoff run signoff/prairie_cmb_1600.toml --early $(FLOW_BUILD)/3_place.def --out build/signoff/ci-early-1600
 
 test-routed:
 	signoff run signoff/prairie_cmb.toml -j $(THREADS) --only placement,macros,grid,routing,slack,constrained,sdc,exceptions --out build/signoff/ci-layout
+	signoff run signoff/prairie_cmb_1600.toml -j $(THREADS) --only slack,constrained,sdc,exceptions --out build/signoff/ci-layout-1600
 
 test-equiv:
 	$(MAKE) equiv-routed

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/settings.tcl
-load_stage 5_2_route
+load_stage 5_3_eco
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -24,7 +24,10 @@ write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_pg.v
 
 # REPORTS
+# The extracted parasitics reach the timer only through a SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
