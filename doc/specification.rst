@@ -5,7 +5,8 @@ Prairie-CMB specification
 Prairie-CMB combines the outputs of the experts that a token was routed to.
 One instance owns a 64-element slice of the 7,168-wide hidden state, and the
 chip arrays 112 instances in seven rows of sixteen. Each instance is one ASAP7
-hard macro, ``prairie_cmb``, closed at 1.5 GHz at the slow corner.
+hard macro, ``prairie_cmb``, closed at the slow corner at 1.5 GHz and, with
+the same layout, at 1.6 GHz (the speed grades below).
 
 For every token the instance reads the token's four expert rows from a tile
 buffer, scales each by its FP32 gate weight and sums the four products. The
@@ -325,8 +326,8 @@ kept for timing closure.
 Clocks and resets
 =================
 
-``clk`` runs at 1.5 GHz (666.667 ps) and ``s_axi_aclk`` at 750 MHz, and the two
-are asynchronous. The AXI4-Lite slave lives in ``s_axi_aclk``. All registers,
+``clk`` runs at 1.5 GHz (666.667 ps), or at 1.6 GHz (625 ps) in the faster
+speed grade, and ``s_axi_aclk`` at 750 MHz. The two are asynchronous. The AXI4-Lite slave lives in ``s_axi_aclk``. All registers,
 counters and the rest of the core live in ``clk``. A request crosses into
 ``clk`` and its answer back through one ``cmb_cdc_handshake`` each way, a
 toggle request and toggle acknowledge with held data (address, write flag,
@@ -603,6 +604,64 @@ gated and free leaves balance within the 60 ps skew limit. The enable registers
 are leaves (up to 380 ps), while a gate sees the clock at about 20 ps. An
 enable path therefore has 666.7 + 20 - 380 - 70 - 45 - 20, about 170 ps, for
 its wire, and the enable registers are placed next to the clock root.
+
+Speed grades
+------------
+
+One layout signs off at two grades of the core clock, so the chip can take
+either. The 1.6 GHz grade is the clock that HBM3 at 6.4 Gb/s gives over four.
+Only the core period and the budgets that follow it change, and
+``constraints/grade.sdc`` sets them for both grades. The layout is built and
+repaired at 1.6 GHz, since every timing budget of 1.5 GHz is looser.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - 1.5 GHz
+     - 1.6 GHz
+   * - core period, setup and hold uncertainty
+     - 666.7 ps, 20 and 8 ps
+     - 625 ps, 20 and 8 ps
+   * - west and east descriptor link
+     - 333 ps
+     - 312.5 ps (half the period)
+   * - fill port
+     - 333 ps
+     - 333 ps (the chip's fill source)
+   * - north results
+     - 300 ps
+     - 300 ps (the chip's path to the collector)
+   * - AXI4-Lite, scan shift
+     - half of 1.333 ns, 5 ns
+     - unchanged
+   * - crossings and reset inputs
+     - 666.7 ps
+     - 625 ps
+   * - SRAM power at full rate, for IR drop
+     - 2.0 mW
+     - 2.14 mW
+
+Insertion delay, skew, the idle power share and the SLVT share keep their
+limits (380 ps, 60 ps, 15% and 32%) at both grades. The idle share is
+measured at both, because it falls as the clock rises. The cycle counts do not
+change with the grade: at most 18 cycles per token on the sustained workload,
+and the first word after exactly 18 cycles, inside the limit of 20.
+
+At 625 ps an internal path keeps 625 - 20 = 605 ps less the register's own
+times, 41.7 ps less than at 1.5 GHz, and a fill input keeps 625 - 333 - 20 =
+272 ps. A fill input also needs about 40 ps of path at FF for hold, because
+its minimum delay counts from the register nearest the mean clock arrival and
+OCV separates that register's early arrival from a fill register's late one.
+The fill input registers therefore load in every cycle, and ``in_valid``
+alone marks a beat. ``fill_valid`` reaches two registers instead of a load
+enable on each of the 292 bits, and the hold delay sits on each input's own
+path, where it costs no setup. Until release 1.0 the registers loaded under
+``fill_valid``, and the hold buffers behind each load mux sat on the path from
+``fill_valid`` too. The registers' contents are read only with ``in_valid``,
+and the words they pass on are written only with ``bank_write``, so no cycle
+and no output changes.
 
 SRAM and decision paths
 -----------------------

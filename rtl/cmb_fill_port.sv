@@ -42,14 +42,15 @@ module cmb_fill_port (
     end
   end
 
+  // The beat registers load in every cycle and only in_valid marks a beat. fill_valid then
+  // drives two registers, not a load enable on each of the 292 bits, and the hold delay that
+  // the inputs need stays off the path from fill_valid.
   always_ff @(posedge clk) begin
-    if (fill_valid) begin
-      in_tile <= fill_tile;
-      in_odd <= fill_odd;
-      in_last <= fill_last;
-      in_addr <= fill_addr;
-      in_data <= fill_data;
-    end
+    in_tile <= fill_tile;
+    in_odd <= fill_odd;
+    in_last <= fill_last;
+    in_addr <= fill_addr;
+    in_data <= fill_data;
   end
 
   // The gate stays open one cycle after a beat so that the write enables fall again.
