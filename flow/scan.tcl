@@ -61,24 +61,88 @@ proc clock_port_of {iterm} {
 
 # SYNCHRONIZER PAIRS
 # A first stage is followed in its chain by the stage that it feeds, so its output never drives anything else.
-proc synchronizer_next {inst} {
-  set net [[$inst findITerm QN] getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
+# Behind a synchronizer's first stage, whose D comes from another clock, the next stage may sit behind
+# one gate with no other load, such as the AND of a synchronous reset.
+proc single_load {net} {
   set loads {}
   foreach term [$net getITerms] {
     if {[$term isInputSignal]} {
       lappend loads $term
     }
   }
-  if {[llength $loads] != 1} {
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
     return ""
   }
-  set load [lindex $loads 0]
-  set next [$load getInst]
-  if {[[$load getMTerm] getName] eq "D" && [string match SDFH* [[$next getMaster] getName]]} {
-    return $next
+  return [lindex $loads 0]
+}
+
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+
+# True when a scan register of another clock drives D directly or through up to two gates.
+proc from_other_clock {inst} {
+  set clock [clock_port_of [$inst findITerm CLK]]
+  set nets [list [[$inst findITerm D] getNet]]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      set driver [driver_of $net]
+      if {$driver eq ""} continue
+      set source [$driver getInst]
+      if {[string match SDFH* [[$source getMaster] getName]]} {
+        set source_clock [clock_port_of [$source findITerm CLK]]
+        if {$source_clock ne "" && $source_clock ne $clock} {
+          return 1
+        }
+        continue
+      }
+      if {[regexp {^(DFF|ICG)} [[$source getMaster] getName]]} {
+        continue
+      }
+      foreach term [$source getITerms] {
+        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+          lappend next [$term getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+proc synchronizer_next {inst} {
+  set net [[$inst findITerm QN] getNet]
+  set depth_limit [expr {[from_other_clock $inst] ? 2 : 1}]
+  for {set depth 0} {$depth < $depth_limit && $net ne "NULL"} {incr depth} {
+    set load [single_load $net]
+    if {$load eq ""} {
+      return ""
+    }
+    set next [$load getInst]
+    set master [[$next getMaster] getName]
+    if {[string match SDFH* $master]} {
+      if {[[$load getMTerm] getName] eq "D"} {
+        return $next
+      }
+      return ""
+    }
+    set outputs {}
+    foreach term [$next getITerms] {
+      if {[$term isOutputSignal]} {
+        lappend outputs $term
+      }
+    }
+    if {[llength $outputs] != 1 || [string match DFF* $master] || [string match ICG* $master]} {
+      return ""
+    }
+    set net [[lindex $outputs 0] getNet]
   }
   return ""
 }
@@ -101,29 +165,76 @@ proc stitch_scan_chains {chain_clocks} {
     dict lappend by_clock $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 
+  # A stage that itself feeds a single flop still follows its first stage, so pairs chain up
+  # (first stage, second stage, the register behind). A loop of such flops is cut once.
+  set clock_of [dict create]
+  dict for {clock entries} $by_clock {
+    foreach entry $entries {
+      dict set clock_of [lindex $entry 0] $clock
+    }
+  }
   set followers [dict create]
+  set followed [dict create]
   foreach clock [dict keys $by_clock] {
     foreach entry [dict get $by_clock $clock] {
       set inst [lindex $entry 0]
       set next [synchronizer_next $inst]
-      if {$next ne "" && [dict exists $followers $next] == 0} {
-        dict set followers $inst $next
+      if {$next eq "" || [dict exists $followed $next] || [dict get $clock_of $next] ne $clock} {
+        continue
       }
+      set walk $next
+      while {[dict exists $followers $walk] && $walk ne $inst} {
+        set walk [dict get $followers $walk]
+      }
+      if {$walk eq $inst} {
+        continue
+      }
+      dict set followers $inst $next
+      dict set followed $next 1
     }
   }
-  set followed [dict values $followers]
 
   set first_chain 0
   foreach {clock chain_count} $chain_clocks {
     set flops {}
     foreach entry [lsort -real -index 1 [dict get $by_clock $clock]] {
-      if {[lsearch -exact $followed [lindex $entry 0]] < 0} {
+      if {![dict exists $followed [lindex $entry 0]]} {
         lappend flops $entry
       }
     }
-    set per_chain [expr {int(ceil([llength $flops] / double($chain_count)))}]
+
+    # Stripes are cut by register count with each first stage's followers counted, so the
+    # chains of a clock differ by at most one register.
+    set total 0
+    set weights {}
+    foreach entry $flops {
+      set weight 1
+      set inst [lindex $entry 0]
+      while {[dict exists $followers $inst]} {
+        set inst [dict get $followers $inst]
+        incr weight
+      }
+      lappend weights $weight
+      incr total $weight
+    }
+    set stripes {}
+    set stripe {}
+    set counted 0
+    foreach entry $flops weight $weights {
+      lappend stripe $entry
+      incr counted $weight
+      if {[llength $stripes] < $chain_count - 1 && $counted >= round(([llength $stripes] + 1) * $total / double($chain_count))} {
+        lappend stripes $stripe
+        set stripe {}
+      }
+    }
+    lappend stripes $stripe
+    if {[llength $stripes] != $chain_count} {
+      error "scan: $clock gives [llength $stripes] stripes for $chain_count chains"
+    }
+
     for {set chain 0} {$chain < $chain_count} {incr chain} {
-      set stripe [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+      set stripe [lindex $stripes $chain]
       set half [expr {[llength $stripe] / 2}]
       set north [lsort -real -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
       set south [lsort -real -decreasing -index 2 [lrange $stripe $half end]]
