@@ -61,7 +61,7 @@ equiv-routed: finish
 
 # LAYOUT
 floorplan: synth
-	$(STAGE) $(FLOW_BUILD)/1.stamp $(FLOW_BUILD)/1_floorplan.odb $(NETLIST) flow/load.tcl flow/settings.tcl flow/floorplan.tcl constraints -- $(PNR) flow/floorplan.tcl $(FLOW_BUILD)/1_floorplan.log
+	$(STAGE) $(FLOW_BUILD)/1.stamp $(FLOW_BUILD)/1_floorplan.odb $(NETLIST) flow/load.tcl flow/settings.tcl flow/floorplan.tcl flow/pins_release10.txt constraints -- $(PNR) flow/floorplan.tcl $(FLOW_BUILD)/1_floorplan.log
 
 pdn: floorplan
 	$(STAGE) $(FLOW_BUILD)/2.stamp $(FLOW_BUILD)/2_pdn.odb $(FLOW_BUILD)/1.stamp flow/pdn.tcl -- $(PNR) flow/pdn.tcl $(FLOW_BUILD)/2_pdn.log

@@ -45,6 +45,11 @@ Clocks
 - ``clk`` runs at 1.5 GHz and ``s_axi_aclk`` at 750 MHz, asynchronous to
   each other. The Liberty views carry the core clock's insertion delay, so
   the chip's tree can be balanced to the instances' registers.
+- The same macro also signs off at 1.6 GHz (625 ps), the core clock of HBM3
+  at 6.4 Gb/s. The outline, pins, views other than the SDCs, and cycle timing
+  are the same at both grades, so a chip built for one takes the other. At
+  1.6 GHz the descriptor link's budget is half the period (312.5 ps), while
+  the fill port keeps 333 ps and the north port 300 ps.
 - In scan shift both clocks run at 200 MHz with ``scan_en`` high. The chains
   are ``scan_in[15:0]`` to ``scan_out[15:0]`` on ``clk`` and ``scan_in[16]``
   to ``scan_out[16]`` on ``s_axi_aclk``. Each scan flop has only an inverted
@@ -56,7 +61,8 @@ Power
 - The block's supply pins are its M7 straps, ``VDD`` and ``VSS``. The chip's
   M8 and M9 grid lands on them, and signals stay on M1 to M7.
 - The specification's 3% static IR-drop limit applies to each rail of the
-  macro, measured from its M7 pins inward with each SRAM at 2 mW. The drop in
+  macro, measured from its M7 pins inward with each SRAM at 2 mW (2.14 mW at
+  1.6 GHz). The drop in
   the chip's M8 and M9 grid is the chip's own budget and comes on top.
 - Idle instances (attention layers) stop their pipelines with four root clock
   gates. The SRAMs stay clocked with chip enable low.
@@ -89,7 +95,7 @@ release 1.0.
        the routed layout's shapes, on which ``make check-abutment`` joins the
        descriptor pins of two instances. The outline and every pin (name,
        layer, shape and offset, supply pins on M7) must also equal those of
-       release 1.0 in ``scripts/release10_pins.txt``, so the view drops into
+       release 1.0 in ``flow/pins_release10.txt``, so the view drops into
        a chip built around that release.
    * - ``prairie_cmb.v``
      - none
@@ -138,6 +144,6 @@ OpenSTA timed 2,963 setup endpoints, against 23,309 at sign-off, whose timer
 reads a copy of the SEQ Liberty without that condition. A free gate passes
 the clock as an open one does, so no enable value is needed.
 
-``scripts/release10_pins.txt`` is generated from the DEF of release 1.0 by
+``flow/pins_release10.txt`` is generated from the DEF of release 1.0 by
 ``scripts/record_pins.py`` (``openroad -python`` with ``PLATFORM_DIR`` set)
 and is not edited by hand.

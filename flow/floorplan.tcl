@@ -125,34 +125,40 @@ foreach pair $desc_pairs {
 }
 
 # SOUTH AND NORTH PINS
-# Fill words 0 and 1 enter under the west column, words 2 and 3 under the east column.
-proc bus_bits {name low high} {
-  set bits {}
-  for {set bit $low} {$bit <= $high} {incr bit} {
-    lappend bits "$name\[$bit\]"
+# Fill words 0 and 1 enter under the west column, words 2 and 3 under the east column, and the
+# other south pins and the north results lie between the columns. place_pins chose their order
+# within those regions for release 1.0, and every later build keeps those places, so that a
+# chip built around that release takes any grade unchanged. The table is written by
+# scripts/record_pins.py from the release's routed DEF.
+set table [open $pin_table]
+set units 0
+set placed 0
+while {[gets $table line] >= 0} {
+  switch -- [lindex $line 0] {
+    units {
+      set units [lindex $line 1]
+    }
+    pin {
+      lassign $line - name layer x0 y0 x1 y1
+      if {$name in {VDD VSS} || [string match desc_* $name]} {
+        continue
+      }
+      if {$units == 0 || [$block findBTerm $name] eq "NULL"} {
+        error "floorplan: $pin_table does not fit this netlist at $name"
+      }
+      place_pin -pin_name $name -layer $layer -force_to_die_boundary \
+        -location [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]] \
+        -pin_size [list [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]]
+      incr placed
+    }
   }
-  return $bits
 }
-
-set west_fill [concat [bus_bits fill_data 0 127] [bus_bits fill_addr 0 15]]
-set east_fill [concat [bus_bits fill_data 128 255] [bus_bits fill_addr 16 31]]
-set centre_x0 [expr {$west_x + $column_width}]
-set centre_x1 $east_x
-set_io_pin_constraint -pin_names $west_fill -region bottom:[expr {$west_x + 1}]-[expr {$west_x + $column_width - 1}]
-set_io_pin_constraint -pin_names $east_fill -region bottom:[expr {$east_x + 1}]-[expr {$east_x + $column_width - 1}]
-
-set south_centre {}
+close $table
 foreach port [$block getBTerms] {
-  set name [$port getName]
-  if {[regexp {^(fill_(valid|tile|odd|last|ready)|s_axi_|scan_|clk$|rst_n$)} $name]} {
-    lappend south_centre $name
+  if {[llength [$port getBPins]] == 0 && [$port getSigType] ni {POWER GROUND}} {
+    error "floorplan: [$port getName] has no place in $pin_table"
   }
 }
-set_io_pin_constraint -pin_names $south_centre -region bottom:[expr {$centre_x0 + 1}]-[expr {$centre_x1 - 1}]
-
-set north [concat out_valid out_last [bus_bits out_data 0 63]]
-set_io_pin_constraint -pin_names $north -region top:[expr {$centre_x0 + 1}]-[expr {$centre_x1 - 1}]
-
-place_pins -hor_layers M6 -ver_layers M5 -min_distance 0.192
+puts "floorplan: $placed south and north pins placed from $pin_table"
 
 save_stage 1_floorplan

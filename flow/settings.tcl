@@ -12,6 +12,9 @@ set banks_per_column 4
 # Stacked SRAMs keep a gap, or the wires to the pins at one SRAM's edge crowd the next SRAM's M4 shapes
 set sram_gap 1.92
 
+# PIN PLACES OF RELEASE 1.0
+set pin_table flow/pins_release10.txt
+
 # DESCRIPTOR PINS
 # West and east pins share y positions, so abutted instances meet without routing
 set desc_pin_layer M6

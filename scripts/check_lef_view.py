@@ -6,7 +6,7 @@ from openroad import Design, Tech
 platform = os.environ["PLATFORM_DIR"]
 layout = os.environ.get("CHECK_DEF", "build/flow/6_final.def")
 abstract = os.environ.get("CHECK_LEF", "build/views/prairie_cmb.lef")
-release = os.environ.get("CHECK_PINS", "scripts/release10_pins.txt")
+release = os.environ.get("CHECK_PINS", "flow/pins_release10.txt")
 failures = []
 
 

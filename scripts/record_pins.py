@@ -5,7 +5,7 @@ from openroad import Design, Tech
 
 platform = os.environ["PLATFORM_DIR"]
 layout = os.environ.get("PINS_DEF", "build/release10/6_final.def")
-table = os.environ.get("PINS_TABLE", "scripts/release10_pins.txt")
+table = os.environ.get("PINS_TABLE", "flow/pins_release10.txt")
 
 if not os.path.isfile(layout):
     print(f"no file {layout}")
