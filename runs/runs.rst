@@ -107,6 +107,70 @@ the router's violations, and area is the placed standard-cell area.
      - n/a
      - 0
      - 9,100
+   * - g16_first
+     - release 1.0 at 625 ps, sign-off timing, FAIL
+     - -33.0
+     - -2,797
+     - +6.3
+     - 0
+     - 0
+     - 9,100
+   * - grade-a
+     - layout at 625 ps, sign-off timing, PASS
+     - +7.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - n/a
+   * - grade-b
+     - fill port change, sign-off timing, PASS
+     - +12.0
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - n/a
+   * - eco-release
+     - ECO on the release route, sign-off slack, PASS
+     - +4.5
+     - 0
+     - +7.4
+     - n/a
+     - 0
+     - n/a
+   * - grade-nortl
+     - sign-off at 1.6 GHz, PASS
+     - +4.8
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 9,120
+   * - grade-rtl
+     - sign-off at 1.6 GHz, FAIL (crossings)
+     - +11.4
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 9,123
+   * - grade-chains
+     - sign-off at 1.6 GHz, PASS; check-lef FAIL
+     - +6.6
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 9,128
+   * - grade-final
+     - sign-off at 1.6 GHz, PASS
+     - +16.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 9,138
 
 Records
 =======
@@ -122,3 +186,5 @@ Records
 - ``policy.rst``: the scheduler policy simulation that set the FIFO depth.
 - ``release.rst``: release 1.0 from a clean checkout, the worst paths, the
   DRC windows of further seeded runs and the proofs of two surviving mutants.
+- ``grade_1600.rst``: the 1.6 GHz grade, from the first timing of release 1.0
+  at 625 ps to the layout that signs off at both grades, and the ECO stage.
