@@ -70,3 +70,44 @@ Notes
   chains on the placed layout because it stopped at the first buffer that was
   not on a chain. It now follows buffers and inverters breadth first, and
   agrees with the shift simulation.
+
+Checks at two grades
+====================
+
+From release 1.1 the clock and idle power checks run once for each grade
+(``GRADES = 1500 1600``), each reading the constraints of its grade into a
+folder of its own, and ``check-models`` and ``check-sdc`` do the same. The
+floorplan, scan, four-state, SLVT and abutment checks read no constraints and
+run once. On the layout of ``grade-final`` (``runs/grade_1600.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 27 27 26
+
+   * - check
+     - 1.5 GHz
+     - 1.6 GHz
+     - bad input and result
+   * - ``check-clock``
+     - insertion 250.6 ps, spread over the 10,835 sinks 19.4 ps (682 port
+       registers 236.6 to 248.3 ps on release 1.0), pair bound 55.1 ps
+     - the same, since the grade moves no clock arrival
+     - a skew bound of 20 ps failed at both grades (release 1.0's 26.5 ps);
+       an unset or unknown grade failed
+   * - ``check-power``
+     - 7.8% (4.44 of 56.62 mW)
+     - 7.8% (4.72 of 60.40 mW)
+     - release 1.0's 1.5 GHz simulations judged at 1.6 GHz failed ("ran clk
+       at 667.000 ps, not at 625.000 ps"); a missing idle log failed
+   * - ``check-vt``
+     - SLVT 10.4%
+     - the same
+     - as before
+   * - ``check-scan``
+     - 17 chains of 676 (15), 675 and 97
+     - the same
+     - a build with chains of 674 to 677 flops failed (spread over two)
+
+The clock check now finds its sinks twice, by tracing the tree from the clk
+pin and from the timer's register list, and fails if the two differ. That
+comparison was not seen to fail, since no layout at hand breaks it.

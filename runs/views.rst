@@ -100,3 +100,41 @@ LEF abstract
 same layers (the supply ports on M7), so the outline goal and the abutment
 check, both measured on the layout, hold for the view. A copy of the LEF with
 ``desc_in_row[3]`` moved up by 48 nm failed it.
+
+Views at two grades
+===================
+
+Release 1.1 writes each mode's SDC at each grade. The shift SDCs now hold
+``scan_en`` at the scan flops' ``SE`` pins and leave the four root gates'
+``SE`` pins free (``doc/integration.rst``, Hand-off views), and ``make
+check-sdc`` compares them with sign-off's own shift timing of the same layout,
+since OpenSTA with the project's ``shift.sdc`` still leaves the gated
+registers untimed. On release 1.0's layout, before the change, OpenSTA timed
+2,963 setup endpoints in shift against sign-off's 23,309. With sign-off's
+copies of the SEQ Liberty, which drop the condition of the ICG's fall-only
+``CLK`` to ``GCLK`` arc, it timed 23,309 with the same slacks, so the
+difference lies in that arc and not in the timer.
+
+On the layout of ``grade-final`` (``runs/grade_1600.rst``):
+
+::
+
+    1600 func SS: 23309 endpoint checks compared, worst setup 11.74 ps at g_lane[0].u_lane.u_add_low.stage1_small[7]$_DFF_P_/D, 0 differ
+    1600 shift SS: 23309 endpoint checks at sign-off (build/signoff/prairie_cmb_1600), 23309 with the hand-off SDC, worst setup 404.28 ps at u_answer_cdc.dst_data[4]$_DFFE_PP_/D, 0 differ
+    1600 shift FF: 23250 endpoint checks at sign-off (build/signoff/prairie_cmb_1600), 23250 with the hand-off SDC, worst hold 7.90 ps at g_lane[1].u_lane.g_slot[1].u_mul.stage2_product[21]$_DFF_P_/SI, 0 differ
+    1600 shift FF: largest difference 0.001 ps between registers, 0.828 ps on port paths
+    CHECK PASS
+
+Both grades gave 0 differences in 93,118 endpoint checks each. Paths from an
+input or to an output may differ from sign-off's by the gap between two
+registers' clock arrivals, since sign-off picks the budgets' reference pin
+again in each session; the check measures that gap and allows only it and
+0.5 ps. The 1.5 GHz shift SDC with ``scan_en`` held at the port again failed
+the check (21,192 endpoints differ), and a 1.6 GHz shift SDC without the false
+path from ``scan_en`` failed it at the four gates' ``SE`` pins.
+
+``make check-models`` compares the Liberty models with flat timing under each
+grade's ``func`` constraints (3,004 port arcs at each corner, worst 0.28% at
+SS), and ``make check-lef`` also compares the LEF with release 1.0's outline
+and 827 pins, recorded in ``flow/pins_release10.txt``. A copy of that table
+with one pin moved failed the check against release 1.0 alone.
