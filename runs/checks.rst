@@ -89,8 +89,8 @@ run once. On the layout of ``grade-final`` (``runs/grade_1600.rst``):
      - 1.6 GHz
      - bad input and result
    * - ``check-clock``
-     - insertion 250.6 ps, spread over the 10,835 sinks 19.4 ps (682 port
-       registers 236.6 to 248.3 ps on release 1.0), pair bound 55.1 ps
+     - insertion 250.6 ps, spread over the 10,835 sinks 19.4 ps (the 682
+       port registers at 231.2 to 241.3 ps), pair bound 55.1 ps
      - the same, since the grade moves no clock arrival
      - a skew bound of 20 ps failed at both grades (release 1.0's 26.5 ps);
        an unset or unknown grade failed
