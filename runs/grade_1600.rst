@@ -91,7 +91,7 @@ sign-off's FF parasitics, reads the grade's constraints and reports:
     as routed (extracted): worst hold 19.8 ps, 0 of 292 failing
     hold buffers removed (placement estimate): worst hold -18.8 ps, 269 of 292 failing
 
-The minimum input delay counts from the register that sign-off's SDC helper
+The minimum input delay counts from the register that sign-off's SDC procedure
 takes as the mean clock arrival, which is the same pin in sign-off's own FF
 timing. Its early arrival is 125.4 ps, while a fill register's late arrival
 is about 150 ps, so with the 8 ps hold uncertainty and 6.6 ps of hold time a

@@ -171,6 +171,22 @@ the router's violations, and area is the placed standard-cell area.
      - 0
      - 0
      - 9,138
+   * - release11
+     - ``make signoff``, both grades, PASS
+     - +42.5, +16.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 9,138
+   * - release11
+     - sign-off ``--release``, both grades, PASS
+     - +42.5, +16.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 9,138
 
 Records
 =======
@@ -188,3 +204,4 @@ Records
   DRC windows of further seeded runs and the proofs of two surviving mutants.
 - ``grade_1600.rst``: the 1.6 GHz grade, from the first timing of release 1.0
   at 625 ps to the layout that signs off at both grades, and the ECO stage.
+- ``release11.rst``: release 1.1 from a clean checkout, at both grades.
