@@ -21,6 +21,7 @@
     "rtl/cmb_fill_port.sv",
     "rtl/cmb_csr.sv",
     "rtl/cmb_axil_slave.sv",
+    "rtl/cmb_revision.sv",
     "rtl/prairie_cmb.sv"
   ],
   "inc": [],

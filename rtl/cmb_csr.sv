@@ -26,10 +26,12 @@ module cmb_csr #(
   input  logic [1:0]  fill_ready,
   input  logic [3:0]  queue_count,
   input  logic        credit_holdoff,
-  input  logic        busy
+  input  logic        busy,
+
+  // IDENTIFICATION
+  input  logic [7:0]  revision
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h434D_0100 + 32'(LANES);
 
   localparam logic [9:0] WORD_ID = 10'd0;
   localparam logic [9:0] WORD_CTRL = 10'd1;
@@ -147,7 +149,7 @@ module cmb_csr #(
 
   always_comb begin
     case (request_word)
-      WORD_ID: answer_rdata = ID_VALUE;
+      WORD_ID: answer_rdata = {16'h434D, revision, 8'(LANES)};
       WORD_CTRL: answer_rdata = {31'd0, count_enable};
       WORD_STATUS: answer_rdata = status;
       WORD_REPLAYS: answer_rdata = replays;

@@ -474,6 +474,12 @@ module prairie_cmb #(
   );
 
   // REGISTERS
+  logic [7:0] revision;
+
+  cmb_revision u_revision (
+    .revision(revision)
+  );
+
   cmb_csr #(
     .LANES(LANES)
   ) u_csr (
@@ -495,7 +501,8 @@ module prairie_cmb #(
     .fill_ready    (fill_ready),
     .queue_count   (queue_count),
     .credit_holdoff(holdoff),
-    .busy          (datapath_busy)
+    .busy          (datapath_busy),
+    .revision      (revision)
   );
 
 endmodule
