@@ -34,13 +34,13 @@ module cmb_desc_link (
     end
   end
 
+  // The west registers load in every cycle and only west_valid marks a descriptor, so
+  // desc_in_valid drives one register rather than a load enable on each of the 158 bits.
   always_ff @(posedge clk) begin
-    if (desc_in_valid) begin
-      west_tile <= desc_in_tile;
-      west_last <= desc_in_last;
-      west_row <= desc_in_row;
-      west_weight <= desc_in_weight;
-    end
+    west_tile <= desc_in_tile;
+    west_last <= desc_in_last;
+    west_row <= desc_in_row;
+    west_weight <= desc_in_weight;
   end
 
   // EAST OUTPUT REGISTER
