@@ -6,8 +6,11 @@ if [ ! -f "$SCAN_NETLIST" ]; then
   exit 1
 fi
 
-# Scan flops counted from the netlist text, not from the stitcher's report
-flops=$(grep -cE '^\s*SDFHx[1-4]_ASAP7_75t_(L|SL|R)\s' "$SCAN_NETLIST")
+# Scan flops counted from the netlist text, not from the stitcher's report. Spare flops are the
+# one exception beside the reset synchronizers (which are not scan cells): they stay off the chains.
+flops=$(grep -E '^\s*SDFHx[1-4]_ASAP7_75t_(L|SL|R)\s' "$SCAN_NETLIST" | grep -cvE '^\s*\S+\s+spare_')
+spares=$(grep -E '^\s*SDFHx[1-4]_ASAP7_75t_(L|SL|R)\s' "$SCAN_NETLIST" | grep -cE '^\s*\S+\s+spare_')
+echo "$SCAN_NETLIST: $spares spare flops left off the chains"
 margin=256
 cycles=$(( flops / 8 + 2 * margin ))
 echo "$SCAN_NETLIST: $flops scan flops, $cycles shift cycles"

@@ -27,8 +27,10 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-# Root clock gates
+# Root clock gates and revision tie cells
 set_dont_touch [get_cells -hierarchical *u_icg]
+set_dont_touch [get_cells -hierarchical {*u_high *u_low}]
+set_dont_touch [get_nets -hierarchical {*g_bit*high *g_bit*low}]
 
 # Port budgets count from the mean clock arrival at the registers, so the estimate must not
 # credit inputs with the depth of the clock tree. Paths get 5% more than the layout's derate

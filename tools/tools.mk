@@ -60,9 +60,14 @@ $(SRAM_MODEL): $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
 	grep -q 'mem\[addr_in\] <= wd_in;' $@
 
-$(CELL_MODELS): $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The revision field's tie cells come from the kit's file of simple cells.
+$(CELL_MODELS): $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 	mkdir -p $(@D)
-	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@.tmp
+	sed -n '/^module TIE/,/^endmodule/p' $(word 2,$^) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' >> $@.tmp
+	grep -q '^module TIEHIx1_ASAP7_75t_L' $@.tmp && grep -q '^module TIELOx1_ASAP7_75t_L' $@.tmp
+	mv $@.tmp $@
 
 # LAYOUT
 # Each stage runs as: $(PNR) SCRIPT LOG
