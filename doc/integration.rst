@@ -147,3 +147,41 @@ the clock as an open one does, so no enable value is needed.
 ``flow/pins_release10.txt`` is generated from the DEF of release 1.0 by
 ``scripts/record_pins.py`` (``openroad -python`` with ``PLATFORM_DIR`` set)
 and is not edited by hand.
+
+Metal-only releases
+===================
+
+From release 1.2 a later release may change only the metal layers of a
+released layout, its base, by connecting spare cells that the base already
+holds (Prairie-CMB specification, section Spare cells and metal-only ECO).
+Such a release sets ``ID[15:8]``, the metal revision, to the next value on its
+base (0x02 first), while releases 1.0 to 1.2 read 0x01 there (Prairie-CMB
+interface, section Registers). After a metal-only release the chip team reads
+``ID`` from each instance to tell which layout it carries. ``ID[31:16]`` and
+``ID[7:0]`` keep their meaning.
+
+A metal-only release hands off the same views as its base, and they change
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - in a metal-only release
+   * - ``prairie_cmb.gds``
+     - metal and via layers may change, base layers are the base's
+   * - ``prairie_cmb.v``
+     - may change, with spare cells connected
+   * - ``prairie_cmb.spef``
+     - may change on the rerouted nets
+   * - ``prairie_cmb_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - port arcs may change
+   * - ``prairie_cmb.lef``
+     - unchanged, outline and every pin are the base's
+   * - SDCs of both grades
+     - unchanged
+
+The chip's floorplan, pin plan and constraints therefore stay as they are.
+The chip's GDS merge and its timing must take the new GDS, netlist,
+parasitics and Liberty models.

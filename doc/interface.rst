@@ -359,8 +359,9 @@ access has no fixed latency.
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x434D0100 + LANES``
-     - constant
+     - ``0x434D0104``
+     - bits ``[31:16]`` ``0x434D``, bits ``[15:8]`` metal revision, bits
+       ``[7:0]`` ``LANES``
    * - ``0x004``
      - ``CTRL``
      - RW
@@ -399,6 +400,14 @@ access has no fixed latency.
      - RO
      - 0
      - descriptors that met a full queue
+
+``ID`` is 0x434D0104 at four lanes and 0x434D0102 at two. The metal
+revision is 0x01 in releases 1.0 to 1.2, and a full-mask release returns to
+0x01 unless the specification gives another value. A metal-only release,
+which changes only the metal layers of a released layout, sets the next value
+on that layout (0x02 first), so the field tells such a release apart from its
+base on silicon (Prairie-CMB specification, section Spare cells and
+metal-only ECO).
 
 Counters are 32 bits wide and wrap. Any other offset reads 0, ignores writes
 and answers OKAY. A write to a read-only register is ignored and answered OKAY.

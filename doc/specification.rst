@@ -437,7 +437,8 @@ gates.
 Scan
 ====
 
-Every flop but the two reset synchronizers is on a scan chain. Sixteen chains
+Every flop is on a scan chain except the two reset synchronizers and the
+spare flops (section Spare cells and metal-only ECO). Sixteen chains
 run in ``clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one in
 ``s_axi_aclk`` (``scan_in[16]`` to ``scan_out[16]``), with lengths balanced
 within each clock. ``scan_en`` is the shift enable and the test enable of every
@@ -663,6 +664,15 @@ path, where it costs no setup. Until release 1.0 the registers loaded under
 and the words they pass on are written only with ``bank_write``, so no cycle
 and no output changes.
 
+Since release 1.2 the descriptor link's west input registers load in the same
+way, and ``west_valid`` alone marks a descriptor. Release 1.1's layout timed
+at 625 ps had its worst port path (+21.3 ps) from ``desc_in_valid`` through a
+tree of five buffers and inverters to the 158 load muxes (AO32), with two hold
+buffers (59 ps) behind each mux. The east output registers load only under
+``west_valid`` and the queue reads the west registers only while
+``west_valid`` is high, so ``desc_out_*`` carries what it did and no cycle
+moves.
+
 SRAM and decision paths
 -----------------------
 
@@ -682,6 +692,209 @@ SRAM's own delays and checks for this reason.
   update, bank enables) has about 530 ps from register to register. That is
   the path the one-cycle decision rule makes critical, so the decision
   registers are placed with the scheduler.
+
+Spare cells and metal-only ECO
+==============================
+
+From release 1.2 the base layout holds spare cells and a revision field, so
+that a later release can change the function on the metal layers alone,
+with every base layer unchanged. A release built that way is a metal-only
+release, and its base is the full-mask release it starts from.
+
+Spare kit
+---------
+
+Spares are grouped in clusters, and every cluster holds the same kit, all in
+LVT (``_ASAP7_75t_L``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - cell
+     - count in a cluster
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3 each
+   * - ``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx4``
+     - 1 each
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
+     - 1 each
+   * - ``SDFHx1``
+     - 2 on each clock branch that the cluster's unit uses
+
+Each spare has its own ``TIELOx1`` beside it, which holds every input of the
+spare low, ``D``, ``SE`` and ``SI`` of the flops included. No spare output is
+connected. The spare flops are on no scan chain. The spare gates and the tie
+cells are dont-touch. The flops are not, because the tree builder must be
+free to connect their clock pins. Every spare and tie cell is FIXED.
+
+Clusters
+--------
+
+The clusters are made after global placement, once the chains are stitched,
+and fixed before the port buffers and repair. ``flow/spare_units.txt`` lists
+the units with their clusters and the name prefixes of their registers, and
+every register must belong to a unit. The registers of a unit are split by
+k-means into as many groups as the unit has clusters, and each cluster is
+placed at the centre of its group. A clock branch is the free ``clk``,
+``s_axi_aclk`` or one of the root gates, and a cluster gets flops for each
+branch that its unit's registers are clocked from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - unit
+     - clusters
+     - clock branches
+   * - descriptor link
+     - 2
+     - ``clk``
+   * - descriptor queue
+     - 2
+     - ``clk``, ``g_queue``
+   * - replay scheduler
+     - 1
+     - ``clk``
+   * - read crossbar and realignment
+     - 3
+     - ``g_read``, ``g_lanes``
+   * - combine lane, each of four
+     - 3
+     - ``g_lanes``
+   * - weight staging
+     - 2
+     - ``clk``, ``g_lanes``
+   * - fill port
+     - 2
+     - ``clk``, ``g_fill``
+   * - output port
+     - 1
+     - ``clk``
+   * - registers, with the top-level gate enables and lane drain count
+     - 1
+     - ``clk``
+   * - AXI4-Lite slave
+     - 1
+     - ``s_axi_aclk``
+   * - crossings (both handshakes and the reset synchronizers)
+     - 1
+     - ``clk``, ``s_axi_aclk``
+   * - read registers of a bank pair, each of eight, in the SRAM channel
+     - 1
+     - ``g_read``
+
+That makes 36 clusters of 13 gates each, with 46 branches over the
+clusters, so 468 gates and 92 flops. The 560 spares are about 1% of the
+placed cells, and each has its tie cell besides. The branches are those of
+the RTL's clocks, and the placement stage prints the count that it inserted.
+
+Cluster distance
+----------------
+
+A metal fix takes a wire from the logic to a cluster and back, so it adds
+about 2\ *D* of wire for a cluster at distance *D*. That wire may add at most
+5% of the 625 ps period at SS (31.25 ps). We take the added delay as the
+Elmore delay of an M3 wire of length *L* = 2\ *D* driven by the weakest kit
+gate into one input::
+
+    R_d c L + r L (c L / 2 + C_in) = 31.25 ps
+
+``scripts/spare_distance.py`` reads the figures from the platform's RC
+settings and the SS LVT Liberty and solves for *L*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - term
+     - value
+   * - ``r``, ``c`` of M3
+     - 36.33 ohm/um, 0.1540 fF/um
+   * - ``R_d``, ``NAND2x1`` at SS
+     - 5.099 kohm (slope of the ``B`` to ``Y`` rise against load, at
+       40 ps input slew)
+   * - ``C_in``, the largest kit input (``INVx4``, pin ``A``)
+     - 2.253 fF
+   * - detour ``L``
+     - 32.62 um
+   * - cluster distance *D*
+     - 16 um
+
+``make check-spares`` takes each register to the nearest cluster of its unit,
+and requires the centroid of each such group to lie within 16 um of its
+cluster. It reports the share of each unit's registers within 16 um. It also
+checks each cluster against the kit, flops on every branch of its unit
+included, and that every spare's inputs are on its own tie cell and its
+output on no net.
+
+Revision field
+--------------
+
+``ID[15:8]`` comes from ``cmb_revision``, a wrapper like ``cmb_sram`` and
+``cmb_clock_gate``. Its cells and nets are dont-touch in synthesis, so it
+reaches the layout as written. Each bit has a ``TIEHIx1`` and a ``TIELOx1``
+side by side, placed at the centre of the bit's loads, and the bit's net is on
+one of the two. A metal change moves the net to the other cell over a few
+microns.
+
+The field is 0x01 in releases 1.0 to 1.2, every full-mask release so far. A
+metal-only release sets it to the next value on its base (0x02 first) by
+moving bit nets between the two cells of their pairs. The next full-mask base
+returns to 0x01 unless this specification gives another value. The register
+is specified in the interface document (Prairie-CMB interface, section
+Registers).
+
+Base fingerprint
+----------------
+
+``scripts/fingerprint.py`` reads the routed base's DEF and writes a digest for
+each placement row of every instance's master, location, orientation and
+status (fill, decap and taps included), the count of instances by master and
+the die area. ``flow/fingerprint_release12.txt`` is the fingerprint of
+release 1.2, generated by that script and committed. The metal-only stage
+stops on a base whose fingerprint differs, so a metal-only release is built
+on, and frozen against, the layout that was released.
+
+Metal-only ECO
+--------------
+
+``flow/eco_metal.tcl`` builds a metal-only release from the base's routed DEF:
+
+- The base's fingerprint is checked first.
+- The change list holds lines ``break INSTANCE PIN`` and ``make INSTANCE PIN
+  NET``. Any other line is refused, because nothing that moves, resizes, adds
+  or removes a cell can be done on metal alone. The stage compares every cell
+  before and after the change and fails if one differs.
+- The changes are applied and the wiring of the changed nets is removed.
+- Only the changed nets are routed, in a scratch session loaded from the DEF
+  with every other net held as special wiring. On a routed database the
+  router moves neighbouring nets and clock wires to make way, and neither
+  fixed wiring nor dont-touch stops it.
+- The new wiring is spliced back into the patched DEF. The stage fails if
+  any net outside the change list has changed its wiring.
+- Fill, GDS and the hand-off views follow as in the base flow.
+
+Sign-off judges a metal-only build on:
+
+- a metal-only configuration for each grade, whose ``[frozen]`` check
+  compares the build with the base's routed DEF and keeps base layers, pins
+  and outline,
+- equivalence of the routed netlist with the resynthesized RTL of the change,
+- timing and the hand-off views at both grades,
+- ``make check-spares`` with the change list, in which the spares that the
+  list uses are exempt from the tie and output rules.
+
+Sign-off's bench is not run on a metal-only build whose function changed,
+because its vectors expect the base's ``ID``, and neither is the ``rtl``
+check, because the design's RTL is the base's. Equivalence with the RTL
+patched to match the change stands in for both.
+
+Two test changes in ``tests/cases`` exercise the stage. One moves the
+revision field from 0x01 to 0x02. The other wires a spare ``XOR2x1`` and a
+spare flop into a register path of the registers unit, so that ``ID[15]``
+comes from a spare flop fed by the XOR of two event registers of
+``cmb_csr``. Each is judged against the RTL patched to match it.
 
 Verification
 ============
