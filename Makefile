@@ -67,7 +67,7 @@ pdn: floorplan
 	$(STAGE) $(FLOW_BUILD)/2.stamp $(FLOW_BUILD)/2_pdn.odb $(FLOW_BUILD)/1.stamp flow/pdn.tcl -- $(PNR) flow/pdn.tcl $(FLOW_BUILD)/2_pdn.log
 
 place: pdn
-	$(STAGE) $(FLOW_BUILD)/3.stamp $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/2.stamp flow/place.tcl flow/scan.tcl -- $(PNR) flow/place.tcl $(FLOW_BUILD)/3_place.log
+	$(STAGE) $(FLOW_BUILD)/3.stamp $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/2.stamp flow/place.tcl flow/scan.tcl flow/spares.tcl flow/spare_units.txt -- $(PNR) flow/place.tcl $(FLOW_BUILD)/3_place.log
 
 cts: place
 	$(STAGE) $(FLOW_BUILD)/4.stamp $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/3.stamp flow/cts.tcl -- $(PNR) flow/cts.tcl $(FLOW_BUILD)/4_cts.log

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/spares.tcl
 load_stage 2_pdn
 read_constraints
 
@@ -18,6 +19,11 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 # Sixteen chains in clk and one in s_axi_aclk.
 stitch_scan_chains {clk 16 s_axi_aclk 1}
 global_placement -timing_driven -incremental -density $place_density -pad_left 1 -pad_right 1
+
+# SPARE CELLS AND REVISION FIELD
+# Clusters are fixed where their units' registers were placed, off the scan chains.
+set spare_sites [insert_spares]
+set spare_sites [place_revision_cells $spare_sites]
 
 # PORT BUFFERS AND REPAIR
 buffer_ports -inputs -outputs

@@ -38,6 +38,16 @@ set strap_spacing 0.096
 set place_density 0.62
 set tap_distance 25
 
+# SPARE CELLS
+# A cluster holds these gates (name, cell, count) and two flops on each clock branch of its unit,
+# every spare with its own tie cell. Units and cluster counts are in the table.
+set spare_unit_table flow/spare_units.txt
+set spare_gates {nand2 NAND2x1 4 nor2 NOR2x1 3 inv1 INVx1 1 inv4 INVx4 1 buf2 BUFx2 1 buf4 BUFx4 1 aoi22 AOI22x1 1 oai22 OAI22x1 1 xor2 XOR2x1 1}
+set spare_flop SDFHx1
+set spare_flops_per_branch 2
+set spare_tie TIELOx1
+set spare_flavor _ASAP7_75t_L
+
 # CLOCK TREE
 set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set cts_max_skew 40
