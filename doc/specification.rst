@@ -412,16 +412,16 @@ root.
    * - gate
      - clocks
      - enable, registered one cycle ahead
-   * - ``g_lanes``
+   * - ``gate_lanes``
      - lane pipelines, weight copies, output stages behind the lane inputs
      - read path busy or any lane stage valid
-   * - ``g_read``
+   * - ``gate_read``
      - bank read data registers, crossbar registers, realignment FIFOs
      - scheduler issuing or words in flight
-   * - ``g_fill``
+   * - ``gate_fill``
      - fill stage behind the fill input registers
      - fill input register valid
-   * - ``g_queue``
+   * - ``gate_queue``
      - queue entry storage
      - west input register valid
 
@@ -713,8 +713,10 @@ LVT (``_ASAP7_75t_L``).
 
    * - cell
      - count in a cluster
-   * - ``NAND2x1``, ``NOR2x1``
-     - 3 each
+   * - ``NAND2x1``
+     - 4
+   * - ``NOR2x1``
+     - 3
    * - ``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx4``
      - 1 each
    * - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
@@ -726,7 +728,8 @@ Each spare has its own ``TIELOx1`` beside it, which holds every input of the
 spare low, ``D``, ``SE`` and ``SI`` of the flops included. No spare output is
 connected. The spare flops are on no scan chain. The spare gates and the tie
 cells are dont-touch. The flops are not, because the tree builder must be
-free to connect their clock pins. Every spare and tie cell is FIXED.
+free to connect their clock pins. Every spare and tie cell is locked in
+place (FIXED in the DEF).
 
 Clusters
 --------
@@ -752,22 +755,22 @@ branch that its unit's registers are clocked from.
      - ``clk``
    * - descriptor queue
      - 2
-     - ``clk``, ``g_queue``
+     - ``clk``, ``gate_queue``
    * - replay scheduler
      - 1
      - ``clk``
    * - read crossbar and realignment
      - 3
-     - ``g_read``, ``g_lanes``
+     - ``gate_read``, ``gate_lanes``
    * - combine lane, each of four
      - 3
-     - ``g_lanes``
+     - ``gate_lanes``
    * - weight staging
      - 2
-     - ``clk``, ``g_lanes``
+     - ``clk``, ``gate_lanes``
    * - fill port
      - 2
-     - ``clk``, ``g_fill``
+     - ``clk``, ``gate_fill``
    * - output port
      - 1
      - ``clk``
@@ -782,12 +785,12 @@ branch that its unit's registers are clocked from.
      - ``clk``, ``s_axi_aclk``
    * - read registers of a bank pair, each of eight, in the SRAM channel
      - 1
-     - ``g_read``
+     - ``gate_read``
 
-That makes 36 clusters of 13 gates each, with 46 branches over the
-clusters, so 468 gates and 92 flops. The 560 spares are about 1% of the
-placed cells, and each has its tie cell besides. The branches are those of
-the RTL's clocks, and the placement stage prints the count that it inserted.
+That makes 36 clusters of 14 gates each, with 46 branches over the
+clusters, so 504 gates and 92 flops. The 596 spares are about 1% of the
+placed cells, and each has its tie cell besides. The placement stage prints
+each cluster with its branches and the count that it inserted.
 
 Cluster distance
 ----------------
