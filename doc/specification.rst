@@ -751,7 +751,7 @@ branch that its unit's registers are clocked from.
      - clusters
      - clock branches
    * - descriptor link
-     - 2
+     - 4
      - ``clk``
    * - descriptor queue
      - 2
@@ -766,13 +766,13 @@ branch that its unit's registers are clocked from.
      - 3
      - ``gate_lanes``
    * - weight staging
-     - 2
+     - 3
      - ``clk``, ``gate_lanes``
    * - fill port
      - 2
      - ``clk``, ``gate_fill``
    * - output port
-     - 1
+     - 3
      - ``clk``
    * - registers, with the top-level gate enables and lane drain count
      - 1
@@ -787,10 +787,13 @@ branch that its unit's registers are clocked from.
      - 1
      - ``gate_read``
 
-That makes 36 clusters of 14 gates each, with 46 branches over the
-clusters, so 504 gates and 92 flops. The 596 spares are about 1% of the
-placed cells, and each has its tie cell besides. The placement stage prints
-each cluster with its branches and the count that it inserted.
+That makes 41 clusters of 14 gates each, with 52 branches over the
+clusters, so 574 gates and 104 flops. The 678 spares are 1.1% of the
+placed cells, and each has its tie cell besides. Units whose registers spread
+along an edge or over the die (the link, the weight copies, the output port)
+get more clusters than their register count alone would ask for. The
+placement stage prints each cluster with its branches and the count that it
+inserted.
 
 Cluster distance
 ----------------

@@ -266,11 +266,11 @@ proc insert_spares {} {
         lassign $spare name cell branch
         set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
         set tie [odb::dbInst_create $block [$db findMaster ${spare_tie}$spare_flavor] ${name}_tie]
-        set tie_net [odb::dbNet_create $block ${name}_tie]
+        set tie_net [odb::dbNet_create $block ${name}_low]
         [$tie findITerm L] connect $tie_net
         foreach term [$inst getITerms] {
           set mterm [$term getMTerm]
-          if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+          if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
             continue
           }
           if {$branch ne "" && [$mterm getName] eq "CLK"} {
