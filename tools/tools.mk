@@ -28,6 +28,9 @@ SYNTH_ENV = env SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SS_LIB
             SYNTH_SDC=constraints/layout.sdc SYNTH_PARAMETERS=LANES=$(LANES) SYNTH_THREADS=4
 SYNTH_RUN = $(SYNTH_ENV) SYNTH_OUT=$(SYNTH_DIR) $(SYNTH) tools/synth.tcl
 SYNTH_UNITS_RUN = $(SYNTH_ENV) SYNTH_OUT=$(SYNTH_DIR)/units SYNTH_UNITS=1 $(SYNTH) tools/synth.tcl
+# A metal-only change's RTL, patched into its own folder, is synthesized there for the equivalence check.
+METAL_SYNTH_RUN = $(SYNTH_ENV) SYNTH_FILES="$(patsubst rtl/%,$(METAL_BUILD)/rtl/%,$(RTL_FILES))" \
+                  SYNTH_OUT=$(METAL_BUILD)/synth $(SYNTH) tools/synth.tcl
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it works in the real build folder.
