@@ -24,8 +24,9 @@ include tools/checks_sim.mk
 include tools/checks_power.mk
 
 .PHONY: all test $(CI_STEPS) model formal survivors sim sim-lanes2 synth units equiv equiv-routed \
+        eco-metal eco-metal-views metal-synth metal-case metal-tests metal-bad \
         floorplan pdn place cts grt route eco finish gds views picture \
-        early signoff checks check-floorplan check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
+        early signoff checks check-floorplan check-spares check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
 
 all: gds
 
@@ -153,8 +154,14 @@ check-sdc:
 	$(CHECK_ENV) CHECK_SCRATCH=build/check_sdc_views MODELS_DIR=$(VIEWS_DIR) SDC_GRADES="$(SDC_GRADES)" \
 	  SIGNOFF_RUN_1500=$(SIGNOFF_RUN_1500) SIGNOFF_RUN_1600=$(SIGNOFF_RUN_1600) sta -no_splash -exit scripts/check_sdc_views.tcl
 
+# The spare check exempts the spares that a metal-only change list uses: CHANGES=FILE
+CHANGES ?=
+check-spares:
+	$(CHECK_ENV) python3 scripts/spare_distance.py --check 16
+	$(CHECK_ENV) python3 scripts/check_spares.py $(CHECK_LAYOUT) flow/spare_units.txt $(if $(CHANGES),--changes $(CHANGES))
+
 checks: gds
-	$(MAKE) check-floorplan check-scan check-xprop check-clock check-vt check-abutment check-power
+	$(MAKE) check-floorplan check-scan check-xprop check-clock check-vt check-abutment check-power check-spares
 
 # SIGN-OFF
 early: place
@@ -167,6 +174,82 @@ signoff: gds
 	signoff run signoff/prairie_cmb_1600.toml -j $(THREADS)
 	$(MAKE) checks views
 	$(MAKE) check-models check-lef check-sdc
+
+# METAL-ONLY ECO
+# make eco-metal CHANGE=FILE METAL_BUILD=FOLDER rewires the routed base in metal and vias alone, into
+# a folder of its own. The base must match the committed fingerprint of the release.
+BASE ?= build/flow
+FINGERPRINT ?= flow/fingerprint_release12.txt
+METAL_BUILD ?=
+CHANGE ?=
+METAL_ENV = env ECO_BASE=$(BASE) ECO_BUILD=$(METAL_BUILD) ECO_CHANGES=$(CHANGE)
+
+eco-metal: THREADS = 4
+eco-metal:
+	@test -n "$(CHANGE)" -a -n "$(METAL_BUILD)" -a -n "$(FINGERPRINT)" || { echo "eco-metal needs CHANGE, METAL_BUILD and FINGERPRINT"; exit 1; }
+	@for folder in $(BASE) $(FLOW_BUILD); do \
+	  test "$$(realpath -m $(METAL_BUILD))" != "$$(realpath -m $$folder)" || { echo "eco-metal: METAL_BUILD must not be $$folder"; exit 1; }; \
+	done
+	mkdir -p $(METAL_BUILD)
+	rm -f $(METAL_BUILD)/6_final* $(METAL_BUILD)/eco_metal* $(METAL_BUILD)/eco_nets.txt $(METAL_BUILD)/eco_*.def
+	python3 scripts/fingerprint.py check $(BASE)/6_final.def $(FINGERPRINT) || \
+	  { echo "eco-metal: $(BASE)/6_final.def is not the base that $(FINGERPRINT) records"; exit 1; }
+	$(METAL_ENV) ECO_STEP=patch $(PNR) flow/eco_metal.tcl $(METAL_BUILD)/eco_metal_patch.log
+	$(METAL_ENV) $(PNR) flow/eco_metal_route.tcl $(METAL_BUILD)/eco_metal_route.log
+	python3 scripts/eco_metal_nets.py splice $(METAL_BUILD)/eco_patched.def $(METAL_BUILD)/eco_routed.def \
+	  $(METAL_BUILD)/eco_nets.txt $(METAL_BUILD)/eco_spliced.def
+	$(METAL_ENV) ECO_STEP=finish $(PNR) flow/eco_metal.tcl $(METAL_BUILD)/eco_metal_finish.log
+	python3 scripts/eco_metal_nets.py compare $(BASE)/6_final.def $(METAL_BUILD)/6_final.def \
+	  $(METAL_BUILD)/eco_nets.txt $(METAL_BUILD)/eco_metal.rpt $(METAL_BUILD)/eco_metal_drc.rpt $(METAL_BUILD)/6_final_drc.rpt
+	python3 scripts/fingerprint.py check $(METAL_BUILD)/6_final.def $(FINGERPRINT) || \
+	  { echo "eco-metal: the result's base layers differ from $(FINGERPRINT)"; exit 1; }
+	$(PYTHON_EXE) flow/gds_merge.py $(METAL_BUILD)/6_final.def $(METAL_BUILD)/6_final.gds
+
+# The views scripts read FLOW_BUILD; -o gds keeps make from rebuilding the flow into that folder.
+eco-metal-views:
+	@test -e $(METAL_BUILD)/6_final.gds || { echo "run make eco-metal first"; exit 1; }
+	$(MAKE) views -o gds THREADS=4 FLOW_BUILD=$(METAL_BUILD) VIEWS_DIR=$(METAL_BUILD)/views
+
+# The RTL of a change, patched in the build folder, is synthesized there for the equivalence check.
+PATCH ?=
+metal-synth:
+	@test -n "$(PATCH)" -a -n "$(METAL_BUILD)" || { echo "metal-synth needs PATCH and METAL_BUILD"; exit 1; }
+	rm -rf $(METAL_BUILD)/rtl $(METAL_BUILD)/synth
+	mkdir -p $(METAL_BUILD)
+	cp -r rtl $(METAL_BUILD)/rtl
+	patch -d $(METAL_BUILD) -p1 --no-backup-if-mismatch < $(PATCH)
+	$(METAL_SYNTH_RUN)
+
+# TEST CHANGES
+# Each change in tests/cases (eco_NAME.txt with its RTL patch eco_NAME.patch) is built on the base
+# into build/metal/NAME and judged at both grades, each run with its own folder. Outside CI.
+METAL_CASES := revision spare
+METAL_CHECKS := frozen,equiv,structure,crossings,placement,routing,grid,timing,lvs,drc
+METAL_CHECKS_1600 := frozen,timing
+
+metal-case:
+	@test -n "$(CASE)" || { echo "metal-case needs CASE"; exit 1; }
+	$(MAKE) eco-metal CHANGE=tests/cases/eco_$(CASE).txt METAL_BUILD=build/metal/$(CASE)
+	$(MAKE) metal-synth PATCH=tests/cases/eco_$(CASE).patch METAL_BUILD=build/metal/$(CASE)
+	$(MAKE) check-spares CHECK_LAYOUT=build/metal/$(CASE)/6_final.def CHANGES=tests/cases/eco_$(CASE).txt
+	signoff run signoff/prairie_cmb_metal.toml -D metal=build/metal/$(CASE) --only $(METAL_CHECKS) -j $(THREADS) \
+	  --out build/signoff/metal_$(CASE)
+	signoff run signoff/prairie_cmb_metal_1600.toml -D metal=build/metal/$(CASE) --only $(METAL_CHECKS_1600) -j $(THREADS) \
+	  --out build/signoff/metal_$(CASE)_1600
+	$(MAKE) eco-metal-views METAL_BUILD=build/metal/$(CASE)
+
+metal-tests:
+	for name in $(METAL_CASES); do $(MAKE) metal-case CASE=$$name || exit 1; done
+
+# Each bad input must stop the stage: a change list that resizes a cell, and a base with one cell moved.
+metal-bad:
+	! $(MAKE) eco-metal CHANGE=tests/cases/eco_bad_resize.txt METAL_BUILD=build/metal/bad_resize
+	mkdir -p build/metal/bad_base
+	awk '!moved && /\+ PLACED \( [0-9]+ [0-9]+ \)/ { match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	  sub(/\( [0-9]+ /, "( " x + 54 " "); moved = 1 } { print }' $(BASE)/6_final.def > build/metal/bad_base/6_final.def
+	! cmp -s $(BASE)/6_final.def build/metal/bad_base/6_final.def
+	! $(MAKE) eco-metal CHANGE=tests/cases/eco_revision.txt METAL_BUILD=build/metal/bad_moved BASE=build/metal/bad_base
+	@echo "METAL BAD INPUTS: both stopped the stage"
 
 # CONTINUOUS INTEGRATION
 # The function checks, the layout at full size through detailed routing and fill, the

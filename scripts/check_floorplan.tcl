@@ -249,10 +249,18 @@ if {$::env(CHECK_STAGE) ne "floorplan"} {
     }
     lappend lengths $length
   }
+  # Spare flops are the one exception: they stay off the chains until a metal fix uses one.
   set unchained 0
+  set spares 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[string match SDFH* $master_name] && ![dict exists $chained [$inst getName]]} {
+    set spare [string match spare_* [$inst getName]]
+    if {[string match SDFH* $master_name] && $spare} {
+      incr spares
+      if {[dict exists $chained [$inst getName]]} {
+        fail "spare flop [$inst getName] is on chain [dict get $chained [$inst getName]]"
+      }
+    } elseif {[string match SDFH* $master_name] && ![dict exists $chained [$inst getName]]} {
       incr unchained
     }
     if {[regexp {^DFF(HQN|HQ|LQN|LQ)x} $master_name]} {
@@ -263,6 +271,7 @@ if {$::env(CHECK_STAGE) ne "floorplan"} {
     fail "$unchained scan registers on no chain"
   }
   puts "chain lengths: $lengths"
+  puts "spare flops off the chains: $spares"
   set longest [tcl::mathfunc::max {*}[lrange $lengths 0 15]]
   set shortest [tcl::mathfunc::min {*}[lrange $lengths 0 15]]
   if {$longest - $shortest > 0.05 * $longest + 2} {

@@ -564,7 +564,10 @@ class Check:
                     net = self.layout.net_of.get((cell.name, pin))
                     if net and any(instance != cell.name for instance, _ in self.layout.nets[net]):
                         loaded.append(cell)
-            if len(loaded) != 1:
+            # A bit whose cells the change list takes off its net is driven from logic instead.
+            if not loaded and (plain(high) in self.in_use or plain(low) in self.in_use):
+                self.revision.append("x")
+            elif len(loaded) != 1:
                 self.fail("revision", f"bit {bit}: the bit's net is on {len(loaded)} of its two cells")
                 self.revision.append("?")
             else:
