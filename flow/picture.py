@@ -89,8 +89,10 @@ def um(value):
 # Fill, decap and tap cells go on a fainter layer than the logic.
 sram_re = re.compile(r"g_bank\\?\[(\d+)\\?\]\.u_bank\.u_tile(\d+)\.u_ram")
 physical_re = re.compile(r"(FILLER|DECAP|TAPCELL)")
+spare_re = re.compile(r"(spare_[a-z0-9]+_\d+)_.*")
 cells = {"logic": db.Region(), "physical": db.Region()}
 srams = []
+clusters = {}
 for name, master, x, y, orient in components:
     if master not in sizes:
         fail(f"no LEF size for {master} ({name})")
@@ -105,10 +107,18 @@ for name, master, x, y, orient in components:
         srams.append((box, f"B{match[1]} T{match[2]}"))
     else:
         cells["physical" if physical_re.match(master) else "logic"].insert(box)
+        if spare_re.fullmatch(name):
+            cluster = spare_re.fullmatch(name)[1]
+            clusters[cluster] = clusters.get(cluster, db.Box()) + box
 if not srams:
     fail(f"{def_path} holds no fakeram_256x64 instance")
 for kind, region in cells.items():
     shapes(kind).insert(region.merged())
+
+# SPARE CLUSTERS
+# Each cluster is drawn a micron larger all round, or it would be a few pixels.
+for box in clusters.values():
+    shapes("spares").insert(box.enlarged(um(1.0), um(1.0)))
 
 # POWER STRAPS
 for width, x1, y1, x2, y2 in straps:
@@ -169,7 +179,7 @@ frame = db.Box(die.left - depth.get("left", um(1)), die.bottom - depth.get("bott
                die.right + depth.get("right", um(1)), die.top + depth.get("top", um(1)) + um(8))
 pixel = frame.height() / height
 x, y = frame.left + 4 * pixel, frame.top - 9 * pixel
-for group, _, _ in groups:
+for group in [g for g, _, _ in groups] + (["spares"] if clusters else []):
     shapes(group).insert(db.Box(x, y - 4 * pixel, x + 9 * pixel, y + 4 * pixel))
     text = db.Text(group, db.Trans(db.Point(x + 9 * pixel, y)))
     text.valign = db.Text.VAlignCenter
@@ -185,6 +195,7 @@ styles = {  # fill, frame, dither
     "die": (0x333333, 0x333333, 0),
     "labels": (0x7a5c12, 0x7a5c12, 0),
     "legend": (0x333333, 0x333333, 0),
+    "spares": (0xe5007a, 0xe5007a, 0),
 }
 styles.update({group: (color, color, 0) for group, _, color in groups})
 
@@ -194,7 +205,7 @@ view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 # Layers listed later are drawn on top.
-for name in ["physical", "logic", "straps", "sram"] + [g for g, _, _ in groups] + ["die", "labels", "legend"]:
+for name in ["physical", "logic", "straps", "sram", "spares"] + [g for g, _, _ in groups] + ["die", "labels", "legend"]:
     if name in layers:
         node = lay.LayerPropertiesNode()
         node.source = f"{layout.get_info(layers[name]).layer}/0@1"
@@ -206,4 +217,4 @@ target = db.DBox(frame.left, frame.bottom, frame.right, frame.top) * layout.dbu
 width = round(height * target.width() / target.height())
 view.zoom_box(target)
 view.save_image_with_options(png_path, width, height, 0, 2, 1 / 2, target, False)
-print(f"picture: {png_path} {width}x{height}, {len(srams)} SRAMs, {len(pins)} pins")
+print(f"picture: {png_path} {width}x{height}, {len(srams)} SRAMs, {len(pins)} pins, {len(clusters)} spare clusters")
