@@ -187,6 +187,38 @@ the router's violations, and area is the placed standard-cell area.
      - 0
      - 0
      - 9,138
+   * - spares-a
+     - GDS; sign-off FAIL (netlist unreadable), spare check FAIL
+     - +8.6
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - not kept
+   * - spares-b
+     - GDS; spare check PASS
+     - +8.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - not kept
+   * - r12-base
+     - sign-off, both grades, PASS (1.5 GHz record moved, then recorded)
+     - +55.9, +14.2 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0
+     - 9,259
+   * - release12
+     - ``make signoff``, both grades, PASS
+     - +55.9, +14.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 9,259
 
 Records
 =======
@@ -205,3 +237,7 @@ Records
 - ``grade_1600.rst``: the 1.6 GHz grade, from the first timing of release 1.0
   at 625 ps to the layout that signs off at both grades, and the ECO stage.
 - ``release11.rst``: release 1.1 from a clean checkout, at both grades.
+- ``release12.rst``: release 1.2's base with spare cells, closed at both
+  grades, against release 1.1, with its worst paths and the seeded DRC runs.
+- ``eco_metal.rst``: the metal-only ECO stage, its two test changes and the
+  bad inputs it stops on.

@@ -1,0 +1,155 @@
+============
+Release 1.2
+============
+
+Release 1.2 is a new base: the same macro, outline and pins, with 678 spare
+cells in 41 clusters and a metal-programmable revision field, closed again at
+both grades from synthesis. It also carries the descriptor link change of
+review row G7. The metal-only ECO stage that uses the spares, and its two
+test changes, are recorded in ``eco_metal.rst``.
+
+Closure with the spares
+=======================
+
+The flow inserts the clusters after the incremental global placement that
+follows scan stitching, so spare flops never join a chain. Three builds led
+to the base (rows ``spares-a`` to ``r12-base`` of ``runs.rst``):
+
+- ``spares-a`` (36 clusters, 596 spares) reached GDS with +8.6 ps setup and
+  +7.4 ps hold in the flow's own reports, but sign-off's netlist reader
+  refused the routed netlist: each tie net had taken its cell's name, and
+  Verilog allows no wire and cell of one name. The spare check, run on the
+  same DEF, found the 92 spare flops with no clock, since their ``CLK`` pins
+  are of clock type and the insertion skipped them.
+- ``spares-b`` fixed both. The spare check passed, with every register group
+  within 0.4 to 10.2 um of its cluster, but only 0%, 11% and 20% of the output
+  port's, link's and weight copies' registers lay within the 16 um cluster
+  distance, because those registers spread along an edge or over the die.
+- ``r12-base`` gives those units 3, 4 and 3 clusters, which raises the shares
+  to 61%, 81% and 35%. The flow reported +7.4 ps setup and +7.5 ps hold at
+  625 ps after routing and the ECO stage. Sign-off passed at 1.6 GHz with
+  the record compared, and at 1.5 GHz with every check but the record, whose
+  setup slack moved from +42.5 to +55.9 ps. Both grades were then recorded
+  with ``--record``.
+
+Against release 1.1
+===================
+
+From the sign-off runs and project checks of ``r12-base``, which the
+release build below repeats byte for byte, against release 1.1's
+(``release11.rst``, ``grade_1600.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup at SS, 1.5 and 1.6 GHz
+     - +42.5, +16.8 ps
+     - +55.9, +14.2 ps
+   * - hold at FF, both grades
+     - +7.9 ps
+     - +7.4 ps
+   * - cells after synthesis, placed cells
+     - 51,695, 60,518
+     - 51,866, 62,207
+   * - placed cell area, utilization
+     - 9,138 um\ :sup:`2`, 68.8%
+     - 9,259 um\ :sup:`2`, 69.2%
+   * - spare cells (ties besides)
+     - none
+     - 678 in 41 clusters
+   * - clock insertion, spread over all sinks, pair bound
+     - 250.6, 19.4 (10,835 sinks), 55.1 ps
+     - 248.8, 21.4 (10,935 sinks), 56.9 ps
+   * - idle standard-cell power, 1.5 GHz
+     - 7.8% (4.44 of 56.62 mW)
+     - 8.0% (4.54 of 56.73 mW)
+   * - idle standard-cell power, 1.6 GHz
+     - 7.8% (4.72 of 60.40 mW)
+     - 8.0% (4.83 of 60.53 mW)
+   * - SLVT share
+     - 10.4%
+     - 10.6%
+   * - static IR drop (estimate), 1.5 and 1.6 GHz
+     - 1.79%, 1.91%
+     - 2.00%, 2.14%
+   * - power on the workload (TT), 1.5 and 1.6 GHz
+     - 155.2, 165.5 mW
+     - 155.3, 165.7 mW
+   * - shift setup at SS, 1.5 and 1.6 GHz
+     - +446, +404 ps
+     - +450, +408 ps
+
+The clock check counts 100 more sinks than in release 1.1, and the spread
+rose by 2 ps. The spare cells' leakage lifts the idle share by 0.2 points.
+The IR drop rose by 0.2 points at the same power. We have not traced its
+cause, and the figure stands as measured.
+
+Worst paths
+===========
+
+``scripts/worst_paths.py`` on the sign-off runs of ``r12-base``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 44 24
+
+   * - mode, corner
+     - slack (1.5, 1.6 GHz)
+     - start and end
+     - note
+   * - func SS setup
+     - +55.9, +14.2 ps
+     - ``u_fill_port.word_tile[0]`` to ``addr_in[3]`` of bank 0's tile 0 SRAM
+     - five hold buffers on the path, for the SRAM pin's hold
+   * - func SS setup
+     - +56.7, +15.0 ps
+     - ``u_add_low.stage1_small[1]`` to ``stage2_leading_zeros[0]``, lane 0
+     - lane adder behind the lanes' root gate
+   * - func SS setup
+     - +56.7, +15.1 ps
+     - ``u_mul.stage1_sum[5]`` to ``stage2_product[30]``, lane 2 slot 0
+     - lane multiplier
+   * - func FF hold
+     - +7.4 ps
+     - ``u_desc_queue.free_ptr[3]`` to ``write_ptr[3]``, at ``SI``
+     - scan stitch, capture clock 18 ps later
+   * - func FF hold
+     - +7.9 ps
+     - ``u_realign.lane_value[82]`` to lane 1's ``stage1_nan``, at ``SI``
+     - scan stitch behind the lanes' gate
+   * - shift SS setup
+     - +449.6, +408.0 ps
+     - ``u_request_cdc.src_held[1]`` to ``dst_data[1]``
+     - the crossing's maximum-delay bound
+   * - shift FF hold
+     - +7.4 ps
+     - the scan stitch of func
+     - the same tree and stitches
+
+The worst setup path at both grades now ends on an SRAM address pin, with the
+lanes' adders and multipliers within 1 ps of it. The descriptor link no longer
+appears: timed at 625 ps on this base, ``desc_in_valid`` has +118.6 ps to
+the west valid register and the west registers' worst input +77.9 ps, where
+release 1.1 had +21.3 ps (review row G7).
+
+Release build
+=============
+
+Commit 69302ec was cloned into a new folder with an empty ``build/`` and
+built there with ``THREADS = 8``:
+
+- ``make signoff``: synthesis, the layout to GDS, the whole sign-off run of
+  both configurations, every project check at both grades, the hand-off views
+  and their checks. The routed DEF equals that of ``r12-base`` byte for byte
+  (SHA-256 ``1c864f57...``), so ``scripts/fingerprint.py`` finds it equal to
+  the committed fingerprint. Both configurations gave SIGNOFF PASS with 29
+  checks passed and the record compared (``signoff/release12_make.txt``,
+  ``signoff/release12_1600_make.txt``).
+- Every project check passed at both grades: the placed-layout checks, scan
+  shift with the 104 spare flops named as the exception, the four-state runs,
+  the clock tree, threshold voltages, abutment, idle power, the spare check,
+  and the views' Liberty models, LEF and SDCs (``signoff/release12_checks.txt``).
