@@ -153,3 +153,18 @@ built there with ``THREADS = 8``:
   shift with the 104 spare flops named as the exception, the four-state runs,
   the clock tree, threshold voltages, abutment, idle power, the spare check,
   and the views' Liberty models, LEF and SDCs (``signoff/release12_checks.txt``).
+- ``signoff run signoff/prairie_cmb.toml --release -j 8 --out
+  build/signoff/release12`` and then the same with
+  ``signoff/prairie_cmb_1600.toml`` and ``--out build/signoff/release12_1600``
+  on the same build: SIGNOFF PASS for each, with 29 checks passed, nothing
+  left out and ``release`` set in the report (``signoff/release12.txt``,
+  ``signoff/release12_1600.txt``). ``signoff/pending`` is empty.
+
+::
+
+    PASS  slack        42 of 42 items passed, 154 s
+    PASS  drc          3 of 3 items passed, 681 s
+    SIGNOFF PASS prairie_cmb_1600: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The two metal-only test changes were then built on the same clean build
+(``eco_metal.rst``).
