@@ -219,6 +219,14 @@ the router's violations, and area is the placed standard-cell area.
      - 0
      - 0
      - 9,259
+   * - release12
+     - sign-off ``--release``, both grades, PASS
+     - +55.9, +14.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 9,259
 
 Records
 =======
