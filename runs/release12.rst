@@ -168,3 +168,124 @@ built there with ``THREADS = 8``:
 
 The two metal-only test changes were then built on the same clean build
 (``eco_metal.rst``).
+
+DRC over more of the die
+========================
+
+A sign-off run checks 64 of the die's 320 windows, about 9.9 um square.
+Thirteen further ``drc`` runs, each with its own ``--seed`` and ``--out``
+(``build/signoff/drc12-seedN``), drew other windows, as release 1.0's runs
+did. They read the GDS of ``r12-base``, whose routed DEF the release build
+repeats byte for byte. ``scripts/drc_windows.py`` places each run's windows
+on the die and counts them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - windows
+     - not checked before
+     - judged markers
+     - stock markers
+   * - sign-off run, default draw
+     - 64
+     - 64
+     - 0
+     - 26,419
+   * - seed 1
+     - 64
+     - 42
+     - 0
+     - 25,405
+   * - seed 2
+     - 64
+     - 32
+     - 0
+     - 26,270
+   * - seed 3
+     - 64
+     - 25
+     - 0
+     - 25,950
+   * - seed 4
+     - 64
+     - 11
+     - 0
+     - 25,631
+   * - seed 5
+     - 64
+     - 10
+     - 0
+     - 26,104
+   * - seed 6
+     - 64
+     - 16
+     - 0
+     - 23,800
+   * - seed 7
+     - 64
+     - 7
+     - 0
+     - 26,247
+   * - seed 8
+     - 64
+     - 4
+     - 0
+     - 26,218
+   * - seed 9
+     - 64
+     - 3
+     - 0
+     - 24,833
+   * - seed 10
+     - 64
+     - 3
+     - 0
+     - 25,990
+   * - seed 11
+     - 64
+     - 5
+     - 0
+     - 23,732
+   * - seed 12
+     - 64
+     - 3
+     - 0
+     - 25,004
+   * - seed 13
+     - 64
+     - 0
+     - 0
+     - 25,273
+
+In all, 225 distinct windows were checked, against 224 on release 1.0, and
+none had a marker in a judged rule. The stock markers lie in the 14 rules
+that stock blocks break too, which sign-off counts and does not judge. Of
+the 95 windows that no run checked, 92 lie mostly over an SRAM, a black box
+that the deck sees only by its LEF pins, and three lie in the channels and
+the centre column (column 3 of row 9, and column 10 of rows 4 and 17, counted
+from 0 at the west and south edges). The map shows the die with north up and
+``#`` for a checked window:
+
+::
+
+    #.##.######.##..
+    ..##.######.##.#
+    ..##.#####..##..
+    ..##.#########..
+    ####.######.##..
+    ..##.######.##..
+    ..##.######.##..
+    ..##.######.##..
+    .##########.##.#
+    .###.######.##..
+    ###..#########..
+    #.##.#########..
+    ..##.######.##..
+    ..##.######.##..
+    #.##.######.##..
+    ..##.#####..##..
+    ..##.######.##..
+    .###.######.##..
+    ################
+    ################
