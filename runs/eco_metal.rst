@@ -53,3 +53,106 @@ and ``metal_NAME_1600``:
   which registers the XOR of the token and dropped-fill event registers
   through the cluster's spare XOR2. The patched RTL adds that register and
   puts its inverse on ``ID[15]``, since the flop has only ``QN``.
+
+Both were built on the clean build of release commit 69302ec, after its
+release runs, with ``make metal-tests THREADS=8``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - ``eco_revision``
+     - ``eco_spare``
+   * - nets of the change list
+     - 4: two bit nets, and the two dangling tie nets, which lose their only
+       pin and are removed
+     - 6: both XOR inputs' nets, the new net to the flop, the two spares'
+       tie nets and bit 7's net
+   * - nets whose wiring changed (stage)
+     - the same 4, no other
+     - the same 6, no other
+   * - ``nets_rerouted`` (sign-off, ``frozen``)
+     - 2, the two bit nets; the removed nets had no wiring
+     - 6
+   * - ``cells_added``, ``_moved``, ``_resized``
+     - 0, 0, 0
+     - 0, 0, 0
+   * - ``cells_removed`` (sign-off)
+     - 2, the tie cells left with no connected pin
+     - 1, bit 7's tie-low cell
+   * - ``frozen``: base layers, pins, outline
+     - 0 changes each, both grades
+     - 0 changes each, both grades
+   * - fingerprint of the result
+     - equal to the base's
+     - equal to the base's
+   * - router violations, whole-design rule check
+     - 0, 0
+     - 0, 0
+   * - ``equiv`` with the patched RTL
+     - PASS, 10,920 registers
+     - PASS, 10,921 registers, the spare flop paired with the new one
+   * - ``make check-spares`` with the change list
+     - PASS, revision field 00000010
+     - PASS, 2 spares in use, bit 7 driven from logic
+   * - setup at SS, 1.5 and 1.6 GHz
+     - +55.9, +14.2 ps, as the base
+     - +55.9, +14.2 ps, as the base
+   * - hold at FF
+     - +7.4 ps
+     - +7.4 ps
+   * - the new path
+     - none
+     - spare flop's ``D``: setup +463.9 and +422.2 ps, hold +35.6 ps at
+       FF; the register that takes ``ID[15]``: setup +133.8 and +92.2 ps,
+       on its path from the request word
+   * - sign-off at 1.5 GHz
+     - 17 checks passed, ``drc`` and ``lvs`` among them
+     - 17 checks passed
+   * - sign-off at 1.6 GHz
+     - 9 checks passed (``frozen`` and timing)
+     - 9 checks passed
+
+Sign-off's ``nets_rerouted`` agrees with the stage's list once the nets that
+the change removes are set aside: a net with no pin left has no wiring to
+compare. ``cells_removed`` counts cells that have no connected pin in the
+result's netlist; those cells are still placed, as ``base_layers`` and the
+fingerprint show.
+
+The views of each build were written by ``make eco-metal-views``. For
+``eco_revision`` the LEF passes ``make check-lef`` against release 1.0's 827
+pins, with its pins in another order than the base's LEF, and the four SDCs
+are byte for byte the base's.
+
+Bad inputs
+==========
+
+``make metal-bad`` ran on the same clean build after the test changes, and
+the stage stopped on each:
+
+- ``tests/cases/eco_bad_resize.txt`` asks to resize a spare. The base's
+  fingerprint passed, and the patch session refused the list at its second
+  line: ``'resize' refused: a metal-only change may not move, resize, add or
+  remove a cell, only break and make connections``.
+- A copy of the base's DEF with its first placed cell moved by one site
+  (0.054 um). The fingerprint check stopped the stage before any session ran:
+  ``row y 2.16 um differs (469 instances, the base 469)``.
+
+What is not checked
+===================
+
+- The scratch session routes the changed nets without timing. Their slack is
+  seen only in the sign-off runs afterwards.
+- Held nets become special wiring, which keeps each layer's spacing but not
+  the wider rule of the clock nets. The router found no violation in the
+  whole design after each change, and sign-off's routing check holds those
+  nets to the LEF spacing too, so the wider rule near a rerouted net is not
+  checked.
+- The bench and the ``rtl`` check are not run on a metal-only build, since
+  its function differs from the design's RTL. Equivalence with the patched
+  RTL stands in. Neither test change was simulated.
+- The stage ran at eight threads in the release build, since ``make
+  metal-tests THREADS=8`` overrides the stage's own four. Both change lists
+  were also built at four threads on the working build of the same base, and
+  gave the same DEF byte for byte. Other lists were not tried at both counts.
