@@ -289,3 +289,46 @@ from 0 at the west and south edges). The map shows the die with north up and
     .###.######.##..
     ################
     ################
+
+Spare check and fingerprint on bad inputs
+=========================================
+
+``scripts/check_spares_bad.py build/flow/6_final.def build/spares_bad`` on
+``r12-base`` makes a bad copy of the layout for each rule and runs the spare
+check or the fingerprint on it. The good layout passed, and every bad copy
+failed with its rule:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bad copy
+     - failure
+   * - the fill cluster's ``gate_fill`` flops moved to ``clk``
+     - ``unit fill cluster 0 has no spare flop on branch gate_fill``
+   * - a link cluster's ``clk`` flops removed
+     - ``unit link cluster 0 has no spare flop on branch clk``
+   * - the AXI4-Lite cluster moved 100 um
+     - ``spare_axil_0 ... is 99.9 um from its 44 registers' centroid ..., over 16 um``
+   * - an unused spare's output wired to a net
+     - ``spare_axil_0_nand2_0/Y drives net _000001_ ...``
+   * - a spare input untied
+     - ``spare_axil_0_nor2_1/B is on no net``
+   * - a spare of the wrong size
+     - ``spare_axil_0_nand2_2 is NAND2x2_ASAP7_75t_L, not NAND2x1_ASAP7_75t_L``
+   * - spares removed to 0.78%
+     - ``476 spares are 0.78% of 61327 placed standard cells, outside 0.8% to 1.5%``
+   * - a revision pair pulled into two rows
+     - ``bit 3: cells are in rows at 12.42 and 12.69 um``
+   * - a revision bit's net on both cells
+     - ``bit 5: the bit's net is on 2 of its two cells``
+   * - an unparsed change list, an unparsed unit table, a missing layout
+     - each fails, naming the line or the file
+   * - one cell moved one site, for the fingerprint
+     - ``row y 66.96 um differs``
+   * - one cell of another master, for the fingerprint
+     - ``master NAND2x2_ASAP7_75t_L: 1 instances, the base 0``
+
+The copy with an unused spare's output wired passes once a change list names
+that spare, as it should. The check of the first build (``spares-a``) failed
+on the real layout, on the 92 flops with no clock.

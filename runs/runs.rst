@@ -227,6 +227,22 @@ the router's violations, and area is the placed standard-cell area.
      - 0
      - 0
      - 9,259
+   * - metal-revision
+     - metal-only build, sign-off 1.5 GHz (17 checks) and 1.6 GHz (9), PASS
+     - +55.9, +14.2 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - n/a
+     - 0
+     - 9,259
+   * - metal-spare
+     - metal-only build, sign-off 1.5 GHz (17 checks) and 1.6 GHz (9), PASS
+     - +55.9, +14.2 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - n/a
+     - 0
+     - 9,259
 
 Records
 =======
