@@ -26,7 +26,7 @@ include tools/checks_power.mk
 .PHONY: all test $(CI_STEPS) model formal survivors sim sim-lanes2 synth units equiv equiv-routed \
         eco-metal eco-metal-views metal-synth metal-case metal-tests metal-bad \
         floorplan pdn place cts grt route eco finish gds views picture \
-        early signoff checks check-floorplan check-spares check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
+        early signoff power-breakdown checks check-floorplan check-spares check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
 
 all: gds
 
@@ -162,6 +162,18 @@ check-spares:
 
 checks: gds
 	$(MAKE) check-floorplan check-scan check-xprop check-clock check-vt check-abutment check-power check-spares
+
+# POWER BREAKDOWN
+# Splits each grade's sign-off power by class, unit and hold-buffer endpoint, on the sign-off run's
+# own copy of the layout, parasitics and activity.
+BREAKDOWN_RUNS ?= build/signoff
+power-breakdown:
+	for grade in $(SDC_GRADES); do \
+	  run=$(BREAKDOWN_RUNS)/$${grade#*:}; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) BREAKDOWN_DEF=$$run/layout/final.def BREAKDOWN_RUN=$$run \
+	    BREAKDOWN_OUT=build/power_breakdown/grade_$${grade%%:*} \
+	    openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/power_breakdown.tcl || exit 1; \
+	done
 
 # SIGN-OFF
 early: place
