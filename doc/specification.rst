@@ -431,8 +431,9 @@ the root in time. Every enable register resets to 1, so the gates are open
 while the core reset lasts and the gated flops see it. The test enable of every
 gate is ``scan_en``. The port input registers, descriptor link, scheduler
 control, tile states, registers and SRAM clock pins stay on the free clock, and
-an idle SRAM has ``ce_in`` low. Synthesis may add enable gates below the root
-gates.
+an idle SRAM has ``ce_in`` low. From release 1.3 the weight records, the lane
+weight copies and the realignment FIFO entries have local gates below the root
+gates (section Local clock gates).
 
 Scan
 ====
@@ -447,7 +448,9 @@ clocks at 200 MHz (5 ns) with ``scan_en`` high.
 
 A chain stays in one clock. The gated branches of ``clk`` come from the same
 root as the free branch and are transparent in shift, so no chain needs a
-lockup latch. A chain that had to change clock would get a lockup latch at that
+lockup latch. Within its stripe a chain takes the registers of one root branch
+(free ``clk`` or a root gate, through any local gate) after the other, since a
+stitch between branches needs a hold delay (section Hold repair by class). A chain that had to change clock would get a lockup latch at that
 point. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low. The
 layout flow swaps the flops for scan flops after the floorplan and stitches the
 chains by location after a first global placement.
@@ -601,7 +604,9 @@ root gates share it.
      - 320 ps
 
 Ungated branches take the same path with a buffer in place of the gate, so
-gated and free leaves balance within the 60 ps skew limit. The enable registers
+gated and free leaves balance within the 60 ps skew limit. A local gate's
+copies stand at the leaf level below the root gate and take a leaf buffer's
+place, so they add no segment. The enable registers
 are leaves (up to 380 ps), while a gate sees the clock at about 20 ps. An
 enable path therefore has 666.7 + 20 - 380 - 70 - 45 - 20, about 170 ps, for
 its wire, and the enable registers are placed next to the clock root.
@@ -692,6 +697,223 @@ SRAM's own delays and checks for this reason.
   update, bank enables) has about 530 ps from register to register. That is
   the path the one-cycle decision rule makes critical, so the decision
   registers are placed with the scheduler.
+
+Power
+=====
+
+The package's power budget counts every instance, so release 1.3 lowers the
+standard-cell power on the workload as a full-mask base. The goal's figures are
+those of the power check (``make check-power``): its own 2,000-cycle window of
+the workload bench on the routed netlist at the typical corner, with
+parasitics extracted from the layout, and standard-cell power as the total
+less the SRAMs' own. SRAM power is not part of the goal, because its model is
+typical only. Sign-off's power check on its own workload run gives figures
+about 0.5 mW lower, and we report both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - release 1.2, 1.5 GHz
+     - release 1.2, 1.6 GHz
+     - specification's goal
+   * - standard-cell power on the workload, power check
+     - 56.73 mW
+     - 60.53 mW
+     - at most 51.06 and 54.47 mW
+   * - the same, sign-off
+     - 56.28 mW
+     - 60.02 mW
+     -
+   * - idle standard-cell power, power check
+     - 4.54 mW
+     - 4.83 mW
+     - no higher, and at most 15% of the load figure
+   * - placed cell area, spares included
+     - 9,259 um\ :sup:`2`
+     - 9,259 um\ :sup:`2`
+     - no higher
+
+The goal is 10% below release 1.2 at both grades, and every other figure of
+release 1.2 stays met at both grades.
+
+Breakdown
+---------
+
+Release 1.2's power on the workload splits as follows at 1.5 GHz
+(``scripts/power_breakdown.tcl`` on sign-off's own power session, recorded in
+``runs/power_breakdown.rst``). The shares at 1.6 GHz are the same to 0.1
+point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - class
+     - mW
+     - share
+   * - clock tree buffers and inverters
+     - 8.76
+     - 15.6%
+   * - flops' clock pins
+     - 16.67
+     - 29.6%
+   * - register internal power, clock pins left out, and output switching
+     - 9.13
+     - 16.2%
+   * - combinational logic
+     - 15.25
+     - 27.1%
+   * - setup and port repair buffers
+     - 4.30
+     - 7.6%
+   * - hold buffers
+     - 2.07
+     - 3.7%
+   * - leakage
+     - 0.09
+     - 0.2%
+
+The clock network is 45% of the total, and a flop's clock pin costs about
+1.65 uW whether or not the flop loads. Leakage is small at the typical corner,
+so a threshold-voltage move saves little, and the measures go after the clock
+pins of registers that rarely load, the hold buffers and the sizing of paths
+with slack.
+
+Measures and estimates
+----------------------
+
+Each estimate was written from the breakdown before the recorded closure runs
+of release 1.3, and ``runs/release13.rst`` sets the measured saving beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - measure
+     - estimate, 1.5 GHz
+     - basis
+   * - local gates on the weight records, the lane weight copies and the
+       realignment FIFO entries
+     - -4.2 mW
+     - Their clock pins draw 4.49 mW in cycles without a load (0.42, 0.84 and
+       3.23 mW). The 2,816 load multiplexers go as well. The gates' own clock
+       pins take back about 0.3 mW.
+   * - hold repair at its cause
+     - -1.1 mW
+     - Scan stitches between root branches carry 1,690 of the 1,861 stitch
+       hold buffers (0.57 mW), and grouping each chain by branch removes most
+       of them. SRAM, port and other hold buffers (1.49 mW) get one delay cell
+       in place of a chain, about half the cells.
+   * - power recovery on the routed layout
+     - -0.5 mW
+     - Cells off every path below 31.25 ps of slack are downsized or moved to
+       a higher threshold voltage. The combinational and repair classes are
+       19.5 mW, and most of their cells sit on paths with less slack.
+   * - clock tree in SLVT
+     - +0.1 mW
+     - The tree buffers' leakage and internal power rise slightly. The change
+       keeps the pair bound under 60 ps with the local gates (section Local
+       clock gates).
+   * - spares that cover area
+     - +0.3 mW
+     - About 160 more spare flops on root branches, each a clock pin.
+   * - all
+     - -5.4 mW
+     - 51.3 mW by the power check against the goal's 51.06 mW, so the
+       recovery must find more than its estimate. At 1.6 GHz the same shares
+       give 54.8 mW against 54.47 mW.
+
+The data that toggles for nothing is small already. The realignment values,
+crossbar data and bank read data load only under their valid, and an SRAM's
+``ce_in`` is high in 46.6% of the cycles on the workload, which is the share
+of reads and writes. These classes get no measure.
+
+Local clock gates
+-----------------
+
+A register group that loads rarely gets its own ``cmb_clock_gate`` below the
+root gates. Each gate's enable is the group's load condition, so no cycle
+moves, and its test enable is ``scan_en``. None of these registers takes a
+reset, so no gate needs to be open during the core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 20 40
+
+   * - registers
+     - gates
+     - clock
+     - enable
+   * - weight record ``i`` (128 flops each)
+     - 2
+     - ``clk``
+     - ``token_start`` with the record's write select
+   * - lane ``k``'s weight copy (128 flops each)
+     - 4
+     - ``clk_lanes``
+     - ``weight_load``
+   * - realignment FIFO entry ``e`` of slot ``s`` (64 flops each)
+     - 32
+     - ``clk_read``
+     - a store into slot ``s`` with the write pointer at ``e``
+
+The gates are named ``u_local_gate`` and the four root gates are listed by name
+in the layout settings, so the clock tree script moves only those to the
+clock root. A group's registers spread over a bit-sliced datapath, so a gate
+in series above them would add a stage of about 40 ps and lift the derated
+pair bound past 60 ps. The tree builder therefore copies each local gate to
+the clusters of its registers, and every copy drives its cluster in place of
+a leaf buffer. The copies load the level above them with an ICG clock pin of
+2.1 fF against a buffer's 0.6 fF, and the tree is built in SLVT to keep the
+insertion delay where it was.
+
+A local gate is a tree node, so its enable meets the gate's setup at the
+gate's own clock arrival, one leaf level ahead of its registers. The enable
+path from a register has
+
+   *T* + *t*\ :sub:`gate` - *t*\ :sub:`launch` - *t*\ :sub:`setup` - *t*\ :sub:`unc` + *t*\ :sub:`crpr`
+
+for the register's clock-to-output, its logic and its wire. With the copies'
+arrival of 165 to 195 ps, the launching register's 215 ps, the ICG's derated
+setup of 58.5 ps, the 20 ps setup uncertainty and the 22.5 ps of common path
+credit, that is about 506 ps at 625 ps and 548 ps at 666.7 ps. The enables
+are shallow (the FIFO's store logic and pointer compare, the weight load and
+the token start), and the worst one keeps 99 ps of slack at 1.6 GHz.
+
+Hold repair by class
+--------------------
+
+A hold miss is fixed where it comes from before any buffer is added.
+
+- Scan stitches. A stitch between two root branches crosses the whole
+  uncommon tree, whose derate alone can exceed a flop's 29 ps clock-to-output
+  at FF. Each chain therefore takes the registers of one root branch after
+  the other (section Scan), and only a few stitches per chain cross
+  branches.
+- SRAM inputs. An SRAM input needs 50 ps of hold, which no register's
+  clock-to-output covers, and the skew limit leaves no room for a later SRAM
+  clock. The hold repair uses the kit's delay cells (``HB1xp67`` to
+  ``HB4xp67``), so an input gets its delay from one cell rather than a chain
+  of buffers.
+- Ports and other paths. The same delay cells serve them.
+
+The delay cells share the weak-drive pattern of the layout's do-not-use list,
+and are freed for the hold repair alone. The layout settings give the reason
+for every other entry of that list, and none of them keeps out a delay cell.
+
+Power recovery
+--------------
+
+After the routed layout meets timing at both grades, a recovery step
+downsizes cells or moves them to a higher threshold voltage, with 625 ps
+binding. It touches no cell on a path with less than 31.25 ps of setup slack,
+and every path through a changed cell keeps at least 31.25 ps. That margin is
+the wire allowance of the cluster distance (section Cluster distance), so a
+metal fix through a spare still meets timing after recovery. The step reports
+what it changed, the slack by path group before and after, and the power it
+saved.
 
 Spare cells and metal-only ECO
 ==============================
