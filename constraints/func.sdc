@@ -14,7 +14,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 # Functional mode holds the scan enable low, so every flop captures its data input
-# and every root clock gate follows its own enable.
+# and every clock gate follows its own enable.
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS

@@ -14,7 +14,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 # Shift mode holds the scan enable high, so every scan flop takes its scan input
-# and every root clock gate is forced open.
+# and every clock gate is forced open.
 set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS

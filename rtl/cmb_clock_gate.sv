@@ -1,4 +1,4 @@
-// Root clock gate built on the library's integrated clock gating cell.
+// Clock gate built on the library's integrated clock gating cell.
 module cmb_clock_gate (
   input  logic clk,
   input  logic enable,

@@ -5,6 +5,7 @@ module cmb_realign #(
   input  logic                  clk_read,
   input  logic                  clk_lanes,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic [3:0]            in_valid,
   input  logic [255:0]          in_data,
   output logic                  word_release,
@@ -45,10 +46,21 @@ module cmb_realign #(
     end
   end
 
-  always_ff @(posedge clk_read) begin
-    for (int s = 0; s < 4; s++) begin
-      if (store[s]) begin
-        fifo[s][write_ptr[s]] <= in_data[64*s +: 64];
+  // FIFO ENTRIES
+  for (genvar s = 0; s < 4; s++) begin : g_slot
+    for (genvar e = 0; e < 8; e++) begin : g_entry
+      logic entry_clk;
+
+      cmb_clock_gate u_local_gate (
+        .clk        (clk_read),
+        .enable     (store[s] && write_ptr[s] == 3'(e)),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+      );
+
+      // Braces keep the array from being read as a memory with a write clock per entry, which the mutant proofs cannot model.
+      always_ff @(posedge entry_clk) begin
+        {fifo[s][e]} <= in_data[64*s +: 64];
       end
     end
   end

@@ -5,6 +5,7 @@ module cmb_weight_pipe #(
   input  logic                 clk,
   input  logic                 clk_lanes,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 token_start,
   input  logic [127:0]         token_weight,
   input  logic                 weight_load,
@@ -16,9 +17,19 @@ module cmb_weight_pipe #(
   logic         write_sel;
   logic         read_sel;
 
-  always_ff @(posedge clk) begin
-    if (token_start) begin
-      record[write_sel] <= token_weight;
+  for (genvar i = 0; i < 2; i++) begin : g_record
+    logic record_clk;
+
+    cmb_clock_gate u_local_gate (
+      .clk        (clk),
+      .enable     (token_start && write_sel == 1'(i)),
+      .test_enable(scan_en),
+      .gated_clk  (record_clk)
+    );
+
+    // Braces keep the array from being read as a memory with a write clock per record, which the mutant proofs cannot model.
+    always_ff @(posedge record_clk) begin
+      {record[i]} <= token_weight;
     end
   end
 
@@ -37,11 +48,18 @@ module cmb_weight_pipe #(
   end
 
   // LANE COPIES
-  always_ff @(posedge clk_lanes) begin
-    if (weight_load) begin
-      for (int k = 0; k < LANES; k++) begin
-        lane_weight[128*k +: 128] <= record[read_sel];
-      end
+  for (genvar k = 0; k < LANES; k++) begin : g_copy
+    logic copy_clk;
+
+    cmb_clock_gate u_local_gate (
+      .clk        (clk_lanes),
+      .enable     (weight_load),
+      .test_enable(scan_en),
+      .gated_clk  (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      lane_weight[128*k +: 128] <= record[read_sel];
     end
   end
 
