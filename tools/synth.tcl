@@ -27,7 +27,7 @@ set_design_rules -same_polarity
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-# Root clock gates and revision tie cells
+# Clock gates and revision tie cells
 set_dont_touch [get_cells -hierarchical *u_icg]
 set_dont_touch [get_cells -hierarchical {*u_high *u_low}]
 set_dont_touch [get_nets -hierarchical {*g_bit*high *g_bit*low}]
