@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/settings.tcl
 load_stage 3_place
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC* *_SRAM}
+set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -44,7 +44,9 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement
 

@@ -6,7 +6,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 source $::env(ROUTER_TIMING_TCL)
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC* *_SRAM}
+set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
@@ -52,7 +52,9 @@ foreach net [$block getNets] {
 # short of zero, and the reroute can take that back.
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin 5
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $hold_delay_cells
 
 # LEGALIZE
 # Unchanged cells are locked, so that only new, resized and moved cells are legalized.

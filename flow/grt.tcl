@@ -5,7 +5,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC* *_SRAM}
+set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
 # M2 and M3 carry the cells' pin access, so they keep the most room in reserve.
@@ -17,7 +17,9 @@ file delete -force $build/5_route_congestion.rpt $build/5_route_congestion_final
 global_route -congestion_report_file $build/5_route_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $hold_delay_cells
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build/5_route_congestion_final.rpt

@@ -6,7 +6,7 @@ load_stage 2_pdn
 read_constraints
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC* *_SRAM}
+set_dont_use $dont_use_cells
 
 # SCAN FLOPS
 swap_scan_flops

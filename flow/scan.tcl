@@ -147,9 +147,49 @@ proc synchronizer_next {inst} {
   return ""
 }
 
+# ROOT BRANCH OF A REGISTER
+# The clock port, or the root gate named in root_gates, above a clock pin. Local gates and
+# tree cells are passed through.
+proc root_branch_of {iterm} {
+  global root_gates
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      set gate [lindex [split [$inst getName] .] 0]
+      if {$gate in $root_gates} {
+        regsub {^u_} $gate {} gate
+        return $gate
+      }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|CKBUF|HB)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 # CHAIN STITCHING
-# Registers of each clock are cut into vertical stripes of equal count, one chain per stripe,
-# running north on the stripe's west half and back south on its east half, so both ends sit near the south pins.
+# Registers of each clock are cut into vertical stripes of equal count, one chain per stripe.
+# Within a stripe the chain takes one root branch after the other, running north on the
+# branch's west half and back south on its east half, so both ends sit near the south pins.
+# A stitch between two branches crosses the whole uncommon tree, whose derate alone can
+# exceed the flop's clock-to-output at FF, so such stitches are kept to a few per chain.
 proc stitch_scan_chains {chain_clocks} {
   set block [ord::get_db_block]
   set by_clock [dict create]
@@ -234,20 +274,31 @@ proc stitch_scan_chains {chain_clocks} {
     }
 
     for {set chain 0} {$chain < $chain_count} {incr chain} {
-      set stripe [lindex $stripes $chain]
-      set half [expr {[llength $stripe] / 2}]
-      set north [lsort -real -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-      set south [lsort -real -decreasing -index 2 [lrange $stripe $half end]]
+      set by_branch [dict create]
+      foreach entry [lindex $stripes $chain] {
+        set branch [root_branch_of [[lindex $entry 0] findITerm CLK]]
+        if {$branch eq ""} {
+          error "scan: no root branch found for [[lindex $entry 0] getName]"
+        }
+        dict lappend by_branch $branch $entry
+      }
       set order {}
-      foreach entry [concat $north $south] {
-        set inst [lindex $entry 0]
-        lappend order $inst
-        while {[dict exists $followers $inst]} {
-          set inst [dict get $followers $inst]
+      foreach branch [lsort [dict keys $by_branch]] {
+        set group [dict get $by_branch $branch]
+        set half [expr {[llength $group] / 2}]
+        set north [lsort -real -index 2 [lrange $group 0 [expr {$half - 1}]]]
+        set south [lsort -real -decreasing -index 2 [lrange $group $half end]]
+        foreach entry [concat $north $south] {
+          set inst [lindex $entry 0]
           lappend order $inst
+          while {[dict exists $followers $inst]} {
+            set inst [dict get $followers $inst]
+            lappend order $inst
+          }
         }
       }
       connect_chain [expr {$first_chain + $chain}] $order
+      puts "scan: chain [expr {$first_chain + $chain}] branches [lsort [dict keys $by_branch]]"
     }
     incr first_chain $chain_count
   }

@@ -48,7 +48,21 @@ set spare_flops_per_branch 2
 set spare_tie TIELOx1
 set spare_flavor _ASAP7_75t_L
 
+# CELL CHOICE
+# The flow keeps out, for these reasons:
+# - weak drives (*x1p*, *xp*), as the platform's own list does,
+# - DFFHQx4, which has no scan twin,
+# - falling-edge flops (DFFLQ*, SDFL*), since every register of the design is clocked on the rising edge,
+# - the clock gates that the clock checks don't model (ICGx*DC*), and
+# - the SRAM-flavour cells (*_SRAM), whose library the flow doesn't load.
+# The hold delay cells share the weak-drive pattern and are freed for hold repair alone, so that
+# an SRAM input gets its delay from one cell in place of a chain of buffers.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICGx*DC* *_SRAM}
+set hold_delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
 # CLOCK TREE
+# The four gates at the clock root, by instance; every other clock gate is local to its registers.
+set root_gates {u_gate_fill u_gate_lanes u_gate_queue u_gate_read}
 set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set cts_max_skew 40
 
