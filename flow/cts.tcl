@@ -9,19 +9,22 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ROOT CLOCK GATES
-# The four gates stand in a row just north of the clk pin, so they take almost none of the insertion budget.
+# The four root gates stand in a row just north of the clk pin, so they take almost none of the
+# insertion budget. They are never copied.
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set pin_box [$clock_pin getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 set root_y [expr {$core_margin + 2.0}]
 set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+foreach name $root_gates {
+  set inst [$block findInst $name.u_icg]
+  if {$inst eq "NULL"} {
+    error "cts: no root clock gate $name.u_icg"
   }
+  lappend gates $inst
 }
 set offset [expr {-1.5 * [llength $gates] / 2.0}]
-foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
+foreach gate $gates {
   $gate setLocation [expr {round(($root_x + $offset) * $dbu)}] [expr {round($root_y * $dbu)}]
   $gate setPlacementStatus PLACED
   set offset [expr {$offset + 1.5}]
@@ -29,12 +32,15 @@ foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 detailed_placement
 foreach gate $gates {
   $gate setPlacementStatus FIRM
+  $gate setDoNotTouch 1
 }
 
 # CLOCK TREE
-# Clock wires are estimated on M5, where the tree's trunks run.
+# Clock wires are estimated on M5, where the tree's trunks run. A local gate's registers spread
+# over a bit-sliced datapath, so the gate is copied to each cluster of them, where a copy drives
+# its registers in place of a leaf buffer instead of standing in series above the leaves.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] -max_skew $cts_max_skew
+clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] -max_skew $cts_max_skew -clone_clock_gates
 set_propagated_clock [all_clocks]
 
 # TIMING AFTER THE TREE

@@ -63,7 +63,10 @@ set hold_delay_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7
 # CLOCK TREE
 # The four gates at the clock root, by instance; every other clock gate is local to its registers.
 set root_gates {u_gate_fill u_gate_lanes u_gate_queue u_gate_read}
-set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+# The tree is built in SLVT. The copies of the local gates load the level above the leaves with
+# their larger clock pins, and in LVT that took insertion to 273 ps and the derated pair bound
+# past 60 ps.
+set cts_buffers {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set cts_max_skew 40
 
 # ROUTING

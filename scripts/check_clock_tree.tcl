@@ -360,9 +360,10 @@ foreach {pin time} [lrange $ranked end-9 end] {
 puts "slew  worst clock-pin slew [format %.1f $worst_slew] ps at $worst_slew_pin (no limit applies)"
 
 # REGISTER PAIRS
-# The clock gates stand at the root by design, and report_clock_skew pairs each gate with its own
-# enable flop, whatever arcs are disabled. When its worst pair is such a gate, the pair skew is
-# bounded instead by the latest late arrival against the earliest early arrival over the sinks.
+# A clock gate sees the clock ahead of its registers by design, at the root or one level above
+# its leaves, and report_clock_skew pairs each gate with its own enable flop, whatever arcs are
+# disabled. When its worst pair is such a gate, the pair skew is bounded instead by the latest
+# late arrival against the earliest early arrival over the sinks.
 set gate_cells [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gate_cells]} {
   set gate_latency [lmap pin [get_pins -of_objects $gate_cells -filter "name == CLK"] { get_property $pin arrival_max_rise }]
