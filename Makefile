@@ -158,7 +158,7 @@ check-sdc:
 CHANGES ?=
 check-spares:
 	$(CHECK_ENV) python3 scripts/spare_distance.py --check 16
-	$(CHECK_ENV) python3 scripts/check_spares.py $(CHECK_LAYOUT) flow/spare_units.txt $(if $(CHANGES),--changes $(CHANGES))
+	$(CHECK_ENV) python3 scripts/check_spares.py $(CHECK_LAYOUT) flow/spare_units.txt flow/settings.tcl $(if $(CHANGES),--changes $(CHANGES))
 
 checks: gds
 	$(MAKE) check-floorplan check-scan check-xprop check-clock check-vt check-abutment check-power check-spares

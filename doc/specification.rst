@@ -926,8 +926,8 @@ release, and its base is the full-mask release it starts from.
 Spare kit
 ---------
 
-Spares are grouped in clusters, and every cluster holds the same kit, all in
-LVT (``_ASAP7_75t_L``).
+Spares are grouped in clusters. Every cluster holds the same gates, all in
+LVT (``_ASAP7_75t_L``), and spare flops for the clock branches around it.
 
 .. list-table::
    :header-rows: 1
@@ -936,86 +936,40 @@ LVT (``_ASAP7_75t_L``).
    * - cell
      - count in a cluster
    * - ``NAND2x1``
-     - 4
-   * - ``NOR2x1``
      - 3
+   * - ``NOR2x1``
+     - 2
    * - ``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx4``
      - 1 each
    * - ``AOI22x1``, ``OAI22x1``, ``XOR2x1``
      - 1 each
    * - ``SDFHx1``
-     - 2 on each clock branch that the cluster's unit uses
+     - 2 on each root clock branch of the registers near the cluster
 
 Each spare has its own ``TIELOx1`` beside it, which holds every input of the
 spare low, ``D``, ``SE`` and ``SI`` of the flops included. No spare output is
 connected. The spare flops are on no scan chain. The spare gates and the tie
 cells are dont-touch. The flops are not, because the tree builder must be
 free to connect their clock pins. Every spare and tie cell is locked in
-place (FIXED in the DEF).
+place (FIXED in the DEF). The spares must make 0.8% to 1.5% of the placed
+standard cells, ties, fill, decap, taps and SRAMs not counted. The kit holds
+one ``NAND2x1`` and one ``NOR2x1`` fewer than in release 1.2, because
+clusters that cover area carry more branches than clusters of one unit did.
 
-Clusters
---------
+Clock branches
+--------------
 
-The clusters are made after global placement, once the chains are stitched,
-and fixed before the port buffers and repair. ``flow/spare_units.txt`` lists
-the units with their clusters and the name prefixes of their registers, and
-every register must belong to a unit. The registers of a unit are split by
-k-means into as many groups as the unit has clusters, and each cluster is
-placed at the centre of its group. A clock branch is the free ``clk``,
-``s_axi_aclk`` or one of the root gates, and a cluster gets flops for each
-branch that its unit's registers are clocked from.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 44 14 42
-
-   * - unit
-     - clusters
-     - clock branches
-   * - descriptor link
-     - 4
-     - ``clk``
-   * - descriptor queue
-     - 2
-     - ``clk``, ``gate_queue``
-   * - replay scheduler
-     - 1
-     - ``clk``
-   * - read crossbar and realignment
-     - 3
-     - ``gate_read``, ``gate_lanes``
-   * - combine lane, each of four
-     - 3
-     - ``gate_lanes``
-   * - weight staging
-     - 3
-     - ``clk``, ``gate_lanes``
-   * - fill port
-     - 2
-     - ``clk``, ``gate_fill``
-   * - output port
-     - 3
-     - ``clk``
-   * - registers, with the top-level gate enables and lane drain count
-     - 1
-     - ``clk``
-   * - AXI4-Lite slave
-     - 1
-     - ``s_axi_aclk``
-   * - crossings (both handshakes and the reset synchronizers)
-     - 1
-     - ``clk``, ``s_axi_aclk``
-   * - read registers of a bank pair, each of eight, in the SRAM channel
-     - 1
-     - ``gate_read``
-
-That makes 41 clusters of 14 gates each, with 52 branches over the
-clusters, so 574 gates and 104 flops. The 678 spares are 1.1% of the
-placed cells, and each has its tie cell besides. Units whose registers spread
-along an edge or over the die (the link, the weight copies, the output port)
-get more clusters than their register count alone would ask for. The
-placement stage prints each cluster with its branches and the count that it
-inserted.
+A register's clock branch is its root: the clock port (``clk``,
+``s_axi_aclk``) or the root gate above it. The four root gates are
+``u_gate_fill``, ``u_gate_lanes``, ``u_gate_queue`` and ``u_gate_read``
+(branches ``gate_fill`` and so on), each with its ICG in ``u_icg``. They are
+listed by name in ``flow/settings.tcl`` (``root_gates``), which the
+placement and the check both read. The root is found through clock buffers
+and inverters and through local clock gates, which are all other ICGs
+(``*.u_local_gate.u_icg``), from their ``CLK`` pin. A spare flop's ``CLK``
+is on the root's own net (the port's net, or the net right below the root
+gate) and never below a local gate, so that a fix can use it for any register
+of the branch.
 
 Cluster distance
 ----------------
@@ -1049,12 +1003,86 @@ settings and the SS LVT Liberty and solves for *L*:
    * - cluster distance *D*
      - 16 um
 
-``make check-spares`` takes each register to the nearest cluster of its unit,
-and requires the centroid of each such group to lie within 16 um of its
-cluster. It reports the share of each unit's registers within 16 um. It also
-checks each cluster against the kit, flops on every branch of its unit
-included, and that every spare's inputs are on its own tie cell and its
-output on no net.
+Clusters
+--------
+
+Clusters cover the placed area, and any cluster serves the registers of
+every unit near it. At least 90% of every unit's registers must lie within
+16 um, centre to centre, of a cluster that carries their clock branch. The
+units are groups of registers by name prefix, listed in
+``flow/spare_units.txt``, and every register must belong to one.
+
+The count of clusters is derived from the floorplan. Cells are placed in
+16,978 um2 of the core: the two SRAM channels, the centre column and the
+band under the SRAM columns. A 16 um disk covers 665 um2 in a hexagonal
+layout (3√3/2 *D*\ :sup:`2`), which would give 26 clusters, but the strips
+are too narrow for that layout. A row of disks covers a strip of width *w*
+at a pitch of 2 √(*D*\ :sup:`2` − (*w*/2)\ :sup:`2`), and the centre column
+takes two such rows side by side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 12 14 14
+
+   * - strip
+     - size, um
+     - rows
+     - pitch, um
+     - clusters
+   * - SRAM channel, each of two
+     - 15.10 x 174.85
+     - 1
+     - 28.2
+     - 7
+   * - centre column
+     - 50.38 x 174.85
+     - 2
+     - 19.7
+     - 18
+   * - band under the columns
+     - 154.01 x 18.74
+     - 1
+     - 25.9
+     - 6
+   * - all
+     - 16,978 um2
+     -
+     -
+     - 38
+
+``flow/settings.tcl`` computes this count (``spare_clusters``). The
+clusters are made after global placement, once the chains are stitched, and
+fixed before the port buffers and repair. Their centres are chosen by a
+greedy cover of the registers' places. The candidates are the register
+places on a 2 um grid, and each next centre is the one that reaches the most
+registers not yet covered, each weighted by the inverse of its unit's
+register count. Choice stops once every unit has 95% of its registers
+within 16 um and at least 38 clusters are placed, so a layout whose register
+groups are irregular gets more clusters. The aim is above the rule's 90%
+because repair and legalisation still move registers. For the same reason a
+cluster gets two flops on each branch of the registers within 18 um of its
+centre, 2 um beyond the cluster distance. The placement stage prints every
+cluster with its branches and the planned share of each unit.
+
+Clusters are numbered from south to north. A cluster's gates are
+``spare_c<n>_<kind>_<i>`` (``spare_c12_nand2_0``), its flops
+``spare_c<n>_flop_<branch>_<i>`` (``spare_c12_flop_gate_lanes_1``), and each
+tie cell adds ``_tie`` to its spare's name.
+
+In release 1.3 the cover reached 95% in every unit within the 38 clusters.
+They hold 456 gates and 274 flops on 137 branches, 730 spares in all, which
+are 1.33% of the 54,904 placed standard cells of the routed layout, and the
+routed layout keeps at least 96.2% of every unit's registers within 16 um of a
+cluster that carries their branch (``runs/release13.rst``).
+
+``make check-spares`` takes a cluster's centre as the mean of its cells'
+centres. For every unit it reports the registers, the share within 16 um of
+a cluster that carries their branch, and the worst such distance, and it
+fails a unit under 90%. It also checks each cluster against the kit with two
+flops on every branch that its flops name, traces every spare flop's clock
+to its named branch with no local gate between, fails a cluster that carries
+no flop on a branch of the registers within 16 um, and checks that every
+spare's inputs are on its own tie cell and its output on no net.
 
 Revision field
 --------------

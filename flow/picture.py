@@ -89,7 +89,7 @@ def um(value):
 # Fill, decap and tap cells go on a fainter layer than the logic.
 sram_re = re.compile(r"g_bank\\?\[(\d+)\\?\]\.u_bank\.u_tile(\d+)\.u_ram")
 physical_re = re.compile(r"(FILLER|DECAP|TAPCELL)")
-spare_re = re.compile(r"(spare_[a-z0-9]+_\d+)_.*")
+spare_re = re.compile(r"(spare_c\d+)_.*")
 cells = {"logic": db.Region(), "physical": db.Region()}
 srams = []
 clusters = {}

@@ -21,7 +21,7 @@ stitch_scan_chains {clk 16 s_axi_aclk 1}
 global_placement -timing_driven -incremental -density $place_density -pad_left 1 -pad_right 1
 
 # SPARE CELLS AND REVISION FIELD
-# Clusters are fixed where their units' registers were placed, off the scan chains.
+# Clusters cover the registers' places and are fixed there, off the scan chains.
 set spare_sites [insert_spares]
 set spare_sites [place_revision_cells $spare_sites]
 

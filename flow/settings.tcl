@@ -39,14 +39,26 @@ set place_density 0.62
 set tap_distance 25
 
 # SPARE CELLS
-# A cluster holds these gates (name, cell, count) and two flops on each clock branch of its unit,
-# every spare with its own tie cell. Units and cluster counts are in the table.
+# A cluster holds these gates (name, cell, count) and two flops on each root clock branch of the
+# registers near it, every spare with its own tie cell.
 set spare_unit_table flow/spare_units.txt
-set spare_gates {nand2 NAND2x1 4 nor2 NOR2x1 3 inv1 INVx1 1 inv4 INVx4 1 buf2 BUFx2 1 buf4 BUFx4 1 aoi22 AOI22x1 1 oai22 OAI22x1 1 xor2 XOR2x1 1}
+set spare_gates {nand2 NAND2x1 3 nor2 NOR2x1 2 inv1 INVx1 1 inv4 INVx4 1 buf2 BUFx2 1 buf4 BUFx4 1 aoi22 AOI22x1 1 oai22 OAI22x1 1 xor2 XOR2x1 1}
 set spare_flop SDFHx1
 set spare_flops_per_branch 2
 set spare_tie TIELOx1
 set spare_flavor _ASAP7_75t_L
+set spare_distance 16
+
+# Rows of 16 um disks along the two SRAM channels, two rows in the centre column and one in the
+# band under the SRAM columns (strip widths and lengths in um)
+set spare_clusters [expr {int(2 * ceil(174.85 / (2 * sqrt($spare_distance ** 2 - (15.10 / 2) ** 2)))
+                              + 2 * ceil(174.85 / (2 * sqrt($spare_distance ** 2 - (50.38 / 4) ** 2)))
+                              + ceil(154.01 / (2 * sqrt($spare_distance ** 2 - (18.74 / 2) ** 2))))}]
+
+# Placement aims above the check's 90 % and gives flops to branches up to 2 um beyond the
+# cluster distance, because repair and legalisation still move registers
+set spare_coverage 0.95
+set spare_branch_margin 2
 
 # CELL CHOICE
 # The flow keeps out, for these reasons:

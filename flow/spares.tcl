@@ -1,8 +1,11 @@
 # CLOCK BRANCH OF A REGISTER
-# Free-running branches are named by their clock port and gated ones by their root gate (gate_fill).
+# The branch is the root above the register: its clock port, or one of the root gates, which
+# settings name. Other clock gates are local and traced through from their CLK pin like buffers.
+# Returns the branch name (clk, gate_fill) and the net right below the root.
 proc clock_branch {iterm} {
+  global root_gates
   set net [$iterm getNet]
-  while {$net ne "NULL"} {
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
     foreach port [$net getBTerms] {
       return [list [$port getName] $net]
     }
@@ -18,8 +21,13 @@ proc clock_branch {iterm} {
     set inst [$driver getInst]
     set master_name [[$inst getMaster] getName]
     if {[string match ICG* $master_name]} {
-      regsub {^u_} [lindex [split [$inst getName] .] 0] {} gate
-      return [list $gate [$iterm getNet]]
+      set inst_name [string map {\\ {}} [$inst getName]]
+      foreach gate $root_gates {
+        if {$inst_name eq "$gate.u_icg"} {
+          return [list [regsub {^u_} $gate {}] $net]
+        }
+      }
+      set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|CKINV|CKBUF|HB)} $master_name]} {
       set net [[$inst findITerm A] getNet]
     } else {
@@ -133,7 +141,10 @@ proc unit_table {} {
     if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
       continue
     }
-    lappend units [lindex $line 0] [lindex $line 1] [lrange $line 2 end]
+    if {[llength $line] < 2} {
+      error "spares: unit line '$line' in $spare_unit_table has no register prefix"
+    }
+    lappend units [lindex $line 0] [lrange $line 1 end]
   }
   close $table
   return $units
@@ -151,39 +162,6 @@ proc unit_of {name prefixes_by_unit} {
   return ""
 }
 
-# Registers of a unit are split into groups by k-means on their locations, seeded in order
-# along the longer side, so each group gets the cluster nearest its centre.
-proc group_centres {points count} {
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -real -index $axis $points]
-  set centres {}
-  for {set group 0} {$group < $count} {incr group} {
-    set part [lrange $sorted [expr {$group * [llength $sorted] / $count}] [expr {($group + 1) * [llength $sorted] / $count - 1}]]
-    lappend centres [point_mean $part]
-  }
-  for {set round 0} {$round < 30} {incr round} {
-    set members [lrepeat $count {}]
-    foreach point $points {
-      set nearest 0
-      set nearest_distance -1
-      set index 0
-      foreach centre $centres {
-        set distance [expr {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1])}]
-        if {$nearest_distance < 0 || $distance < $nearest_distance} {
-          set nearest $index
-          set nearest_distance $distance
-        }
-        incr index
-      }
-      lset members $nearest [concat [lindex $members $nearest] [list $point]]
-    }
-    set centres [lmap part $members centre $centres {expr {[llength $part] ? [point_mean $part] : $centre}}]
-  }
-  return $centres
-}
-
 proc point_mean {points} {
   set x 0.0
   set y 0.0
@@ -194,123 +172,247 @@ proc point_mean {points} {
   return [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
 }
 
+# GREEDY COVER
+# Candidates are the register places snapped to a 2 um grid, so every centre lies on rows that
+# hold cells. Each round takes the candidate that reaches the most uncovered registers, weighted
+# by the inverse of the unit's size, and a unit's weight drops a hundredfold once it reaches the
+# aim. Gains only fall from round to round, so a candidate whose last gain is below the best so
+# far is not counted again. Returns the centres, each with the registers within reach.
+proc cover_centres {points reach minimum aim} {
+  set step 2000
+  set count 0
+  foreach point $points {
+    lassign $point x y unit
+    lappend xs $x
+    lappend ys $y
+    lappend units $unit
+    incr total($unit)
+    lappend bucket([expr {$x / $reach}],[expr {$y / $reach}]) $count
+    set places([expr {round(double($x) / $step)}],[expr {round(double($y) / $step)}]) 1
+    incr count
+  }
+  set covered [lrepeat $count 0]
+  foreach unit [array names total] {
+    set got($unit) 0
+    set weight($unit) [expr {1.0 / $total($unit)}]
+  }
+
+  # Registers within reach of each candidate
+  set reach_squared [expr {double($reach) * $reach}]
+  set order {}
+  foreach place [array names places] {
+    lassign [split $place ,] column row
+    set cx [expr {$column * $step}]
+    set cy [expr {$row * $step}]
+    set members {}
+    set gain 0.0
+    for {set i [expr {$cx / $reach - 1}]} {$i <= $cx / $reach + 1} {incr i} {
+      for {set j [expr {$cy / $reach - 1}]} {$j <= $cy / $reach + 1} {incr j} {
+        if {![info exists bucket($i,$j)]} {
+          continue
+        }
+        foreach member $bucket($i,$j) {
+          set dx [expr {[lindex $xs $member] - $cx}]
+          set dy [expr {[lindex $ys $member] - $cy}]
+          if {$dx * $dx + $dy * $dy <= $reach_squared} {
+            lappend members $member
+            set gain [expr {$gain + $weight([lindex $units $member])}]
+          }
+        }
+      }
+    }
+    set reached($cx,$cy) $members
+    lappend order [list $cx $cy $gain]
+  }
+  set order [lsort -real -decreasing -index 2 $order]
+
+  # Rounds
+  set under [array size total]
+  set centres {}
+  while {$under > 0 || [llength $centres] < $minimum} {
+    set best ""
+    set best_gain 0.0
+    set position 0
+    foreach candidate $order {
+      lassign $candidate cx cy stale
+      if {$stale <= $best_gain} {
+        break
+      }
+      set gain 0.0
+      foreach member $reached($cx,$cy) {
+        if {![lindex $covered $member]} {
+          set gain [expr {$gain + $weight([lindex $units $member])}]
+        }
+      }
+      lset order $position 2 $gain
+      if {$gain > $best_gain} {
+        set best_gain $gain
+        set best [list $cx $cy]
+      }
+      incr position
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best cx cy
+    foreach member $reached($cx,$cy) {
+      if {[lindex $covered $member]} {
+        continue
+      }
+      lset covered $member 1
+      set unit [lindex $units $member]
+      incr got($unit)
+      if {![info exists reached_aim($unit)] && $got($unit) >= $aim * $total($unit)} {
+        set reached_aim($unit) 1
+        set weight($unit) [expr {0.01 / $total($unit)}]
+        incr under -1
+      }
+    }
+    lappend centres [list $cx $cy $reached($cx,$cy)]
+    set order [lsort -real -decreasing -index 2 $order]
+  }
+  return $centres
+}
+
 # SPARE CLUSTERS
 proc insert_spares {} {
   global spare_gates spare_flop spare_flops_per_branch spare_tie spare_flavor
+  global spare_distance spare_clusters spare_coverage spare_branch_margin
   set block [ord::get_db_block]
   set db [ord::get_db]
+  set reach [expr {round($spare_distance * [$block getDbUnitsPerMicron])}]
+  set branch_reach [expr {($spare_distance + $spare_branch_margin) * [$block getDbUnitsPerMicron]}]
 
-  set prefixes_by_unit {}
-  set clusters_by_unit {}
-  foreach {unit clusters prefixes} [unit_table] {
-    lappend prefixes_by_unit $unit $prefixes
-    dict set clusters_by_unit $unit $clusters
-  }
+  set prefixes_by_unit [unit_table]
 
-  # Registers by unit, with their places and clock branches
-  set points [dict create]
-  set branches [dict create]
+  # Registers with their units, places and clock branches
+  set points {}
+  set branch_of {}
   set branch_nets [dict create]
   foreach inst [$block getInsts] {
-    set master_name [[$inst getMaster] getName]
-    if {![regexp {^(SDFH|DFFHQN|DFFASRHQN)} $master_name]} {
+    if {![regexp {^(SDFH|DFFHQN|DFFASRHQN)} [[$inst getMaster] getName]]} {
       continue
     }
     set unit [unit_of [$inst getName] $prefixes_by_unit]
     if {$unit eq ""} {
       error "spares: register [$inst getName] belongs to no unit"
     }
-    set box [$inst getBBox]
-    dict lappend points $unit [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {[string match DFFASRHQN* $master_name]} {
-      continue
-    }
     set branch [clock_branch [$inst findITerm CLK]]
     if {$branch eq ""} {
       error "spares: no clock branch found for [$inst getName]"
     }
     lassign $branch name net
-    if {![dict exists $branches $unit] || $name ni [dict get $branches $unit]} {
-      dict lappend branches $unit $name
-    }
     if {![dict exists $branch_nets $name]} {
       dict set branch_nets $name $net
+    } elseif {[dict get $branch_nets $name] ne $net} {
+      error "spares: branch $name drives both [[dict get $branch_nets $name] getName] and [$net getName]"
+    }
+    set box [$inst getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $unit]
+    lappend branch_of $name
+  }
+  foreach {unit prefixes} $prefixes_by_unit {
+    if {[lsearch -exact -index 2 $points $unit] < 0} {
+      error "spares: unit $unit has no registers"
     }
   }
+
+  # Centres, south to north
+  set centres [cover_centres $points $reach $spare_clusters $spare_coverage]
+  set centres [lsort -integer -index 0 $centres]
+  set centres [lsort -integer -index 1 $centres]
 
   set rows [spare_rows]
   set created 0
-  dict for {unit clusters} $clusters_by_unit {
-    if {![dict exists $points $unit]} {
-      error "spares: unit $unit has no registers"
+  set index 0
+  foreach centre $centres {
+    lassign $centre x y members
+    set prefix spare_c$index
+    foreach member $members {
+      set covered($member) 1
     }
-    set centres [group_centres [dict get $points $unit] $clusters]
-    set cluster 0
-    foreach centre $centres {
-      set prefix spare_${unit}_${cluster}
-      set spares {}
-      foreach {kind cell count} $spare_gates {
-        for {set index 0} {$index < $count} {incr index} {
-          lappend spares [list ${prefix}_${kind}_$index ${cell}$spare_flavor ""]
-        }
+    set branches {}
+    foreach point $points branch $branch_of {
+      if {hypot([lindex $point 0] - $x, [lindex $point 1] - $y) <= $branch_reach} {
+        lappend branches $branch
       }
-      foreach branch [lsort [dict get $branches $unit]] {
-        for {set index 0} {$index < $spare_flops_per_branch} {incr index} {
-          lappend spares [list ${prefix}_flop_${branch}_$index ${spare_flop}$spare_flavor $branch]
-        }
-      }
-
-      # Each spare sits beside its own tie cell, which holds every input of it low.
-      set group {}
-      foreach spare $spares {
-        lassign $spare name cell branch
-        set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
-        set tie [odb::dbInst_create $block [$db findMaster ${spare_tie}$spare_flavor] ${name}_tie]
-        set tie_net [odb::dbNet_create $block ${name}_low]
-        [$tie findITerm L] connect $tie_net
-        foreach term [$inst getITerms] {
-          set mterm [$term getMTerm]
-          if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
-            continue
-          }
-          if {$branch ne "" && [$mterm getName] eq "CLK"} {
-            $term connect [dict get $branch_nets $branch]
-          } else {
-            $term connect $tie_net
-          }
-        }
-        if {$branch eq ""} {
-          $inst setDoNotTouch 1
-        }
-        $tie setDoNotTouch 1
-        $tie_net setDoNotTouch 1
-        lappend group $inst $tie
-        incr created
-      }
-
-      # Cells go into rows of about six microns around the centre
-      set row_cells {}
-      set row_width 0
-      set row_offset 0
-      foreach inst $group {
-        lappend row_cells $inst
-        incr row_width [[$inst getMaster] getWidth]
-        if {$row_width >= 6000} {
-          set rows [place_group $rows $row_cells [lindex $centre 0] [expr {[lindex $centre 1] + $row_offset}]]
-          set row_offset [expr {$row_offset <= 0 ? 270 - $row_offset : -$row_offset}]
-          set row_cells {}
-          set row_width 0
-        }
-      }
-      if {[llength $row_cells]} {
-        set rows [place_group $rows $row_cells [lindex $centre 0] [expr {[lindex $centre 1] + $row_offset}]]
-      }
-      puts [format "spares: %-22s at (%6.1f, %6.1f), %2d cells, branches %s" $prefix \
-        [expr {[lindex $centre 0] / 1000.0}] [expr {[lindex $centre 1] / 1000.0}] [llength $spares] [lsort [dict get $branches $unit]]]
-      incr cluster
     }
+    set branches [lsort -unique $branches]
+    set spares {}
+    foreach {kind cell count} $spare_gates {
+      for {set number 0} {$number < $count} {incr number} {
+        lappend spares [list ${prefix}_${kind}_$number ${cell}$spare_flavor ""]
+      }
+    }
+    foreach branch $branches {
+      for {set number 0} {$number < $spare_flops_per_branch} {incr number} {
+        lappend spares [list ${prefix}_flop_${branch}_$number ${spare_flop}$spare_flavor $branch]
+      }
+    }
+
+    # Each spare sits beside its own tie cell, which holds every input of it low.
+    set group {}
+    foreach spare $spares {
+      lassign $spare name cell branch
+      set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
+      set tie [odb::dbInst_create $block [$db findMaster ${spare_tie}$spare_flavor] ${name}_tie]
+      set tie_net [odb::dbNet_create $block ${name}_low]
+      [$tie findITerm L] connect $tie_net
+      foreach term [$inst getITerms] {
+        set mterm [$term getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+          continue
+        }
+        if {$branch ne "" && [$mterm getName] eq "CLK"} {
+          $term connect [dict get $branch_nets $branch]
+        } else {
+          $term connect $tie_net
+        }
+      }
+      if {$branch eq ""} {
+        $inst setDoNotTouch 1
+      }
+      $tie setDoNotTouch 1
+      $tie_net setDoNotTouch 1
+      lappend group $inst $tie
+      incr created
+    }
+
+    # Cells go into rows of about six microns around the centre
+    set row_cells {}
+    set row_width 0
+    set row_offset 0
+    foreach inst $group {
+      lappend row_cells $inst
+      incr row_width [[$inst getMaster] getWidth]
+      if {$row_width >= 6000} {
+        set rows [place_group $rows $row_cells $x [expr {$y + $row_offset}]]
+        set row_offset [expr {$row_offset <= 0 ? 270 - $row_offset : -$row_offset}]
+        set row_cells {}
+        set row_width 0
+      }
+    }
+    if {[llength $row_cells]} {
+      set rows [place_group $rows $row_cells $x [expr {$y + $row_offset}]]
+    }
+    puts [format "spares: %-9s at (%6.1f, %6.1f), %2d cells, %4d registers within reach, branches %s" $prefix \
+      [expr {$x / 1000.0}] [expr {$y / 1000.0}] [llength $spares] [llength $members] $branches]
+    incr index
   }
-  puts "spares: $created spare cells"
+
+  # Planned cover by unit
+  set member 0
+  foreach point $points {
+    set unit [lindex $point 2]
+    incr total($unit)
+    incr within($unit) [info exists covered($member)]
+    incr member
+  }
+  foreach {unit prefixes} $prefixes_by_unit {
+    puts [format "spares: unit %-10s %5d registers, %5.1f%% within %g um of a cluster" \
+      $unit $total($unit) [expr {100.0 * $within($unit) / $total($unit)}] $spare_distance]
+  }
+  puts "spares: $created spare cells in [llength $centres] clusters"
   return $rows
 }
 

@@ -16,6 +16,7 @@ TIE = re.compile(r"^TIE(LO|HI)")
 LEFT_OUT_CLASSES = {"CORE SPACER", "CORE WELLTAP", "BLOCK"}
 SHARE_LOW = 0.8
 SHARE_HIGH = 1.5
+COVERAGE_LOW = 90.0
 REVISION_BITS = 8
 
 
@@ -207,7 +208,7 @@ def read_def(path, with_nets=True):
     return layout
 
 
-# UNITS AND CHANGES
+# UNITS, SETTINGS AND CHANGES
 def read_units(path):
     path = Path(path)
     if not path.is_file():
@@ -217,12 +218,27 @@ def read_units(path):
         words = line.split("#")[0].split()
         if not words:
             continue
-        if len(words) < 3 or not words[1].isdigit() or int(words[1]) < 1 or words[0] in units:
+        if len(words) < 2 or not re.fullmatch(r"[a-z][a-z0-9]*", words[0]) or words[0] in units:
             raise CheckError(f"{path} line {number}: unparsed unit '{line.strip()}'")
-        units[words[0]] = (int(words[1]), words[2:])
+        units[words[0]] = words[1:]
     if not units:
         raise CheckError(f"{path} lists no units")
     return units
+
+
+# The flow's settings name the root gates; the checker reads the same list.
+def read_root_gates(path):
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"no settings {path}")
+    match = re.search(r"^set root_gates \{([^}]*)\}\s*$", path.read_text(), re.M)
+    if not match or not match.group(1).split():
+        raise CheckError(f"{path} sets no root_gates list")
+    gates = match.group(1).split()
+    for gate in gates:
+        if not re.fullmatch(r"u_\w+", gate):
+            raise CheckError(f"{path}: unparsed root gate {gate}")
+    return gates
 
 
 def read_changes(path):
@@ -244,10 +260,11 @@ def read_changes(path):
 
 # CHECK
 class Check:
-    def __init__(self, layout, masters, units, distance, in_use):
+    def __init__(self, layout, masters, units, root_gates, distance, in_use):
         self.layout = layout
         self.masters = masters
         self.units = units
+        self.root_gates = {f"{gate}.u_icg": gate[len("u_"):] for gate in root_gates}
         self.distance = distance
         self.in_use = {name[:-len("_tie")] if name.startswith("spare_") and name.endswith("_tie") else name for name in in_use}
         self.failures = defaultdict(list)
@@ -281,39 +298,45 @@ class Check:
                     drivers.append((instance, pin))
         return drivers
 
+    # Gives the root branch of a clock pin, the local gates passed on the way, and the reason
+    # when there is no branch.
     def branch(self, instance, pin):
         net = self.layout.net_of.get((instance, pin))
         if net is None:
-            return None, f"{plain(instance)}/{pin} is on no net"
+            return None, (), f"{plain(instance)}/{pin} is on no net"
         if net not in self.traced:
             self.traced[net] = self.trace(net)
         return self.traced[net]
 
-    # A clock net is followed back through buffers and inverters to a port or a clock gate's output.
+    # A clock net is followed back through buffers, inverters and local gates to a port or a root gate.
     def trace(self, net):
+        local_gates = []
         for _ in range(64):
             if net is None:
-                return None, "a clock buffer's input is on no net"
+                return None, tuple(local_gates), "a clock cell's input is on no net"
             drivers = self.driver(net)
             ports = [name for kind, name in drivers if kind == "PIN"]
             if ports:
-                return ports[0], None
+                return ports[0], tuple(local_gates), None
             if len(drivers) != 1:
-                return None, f"net {plain(net)} has {len(drivers)} drivers"
+                return None, tuple(local_gates), f"net {plain(net)} has {len(drivers)} drivers"
             source = self.layout.components[drivers[0][0]]
             if source.master.startswith("ICG"):
-                match = re.match(r"^u_(gate_\w+)\.u_icg$", plain(source.name))
-                return (match.group(1) if match else plain(source.name)), None
+                if plain(source.name) in self.root_gates:
+                    return self.root_gates[plain(source.name)], tuple(local_gates), None
+                local_gates.append(plain(source.name))
+                net = self.layout.net_of.get((source.name, "CLK"))
+                continue
             if not CLOCK_PASS.match(source.master):
-                return None, f"net {plain(net)} is driven by {plain(source.name)} ({source.master})"
+                return None, tuple(local_gates), f"net {plain(net)} is driven by {plain(source.name)} ({source.master})"
             inputs = self.master(source).inputs
             if len(inputs) != 1:
-                return None, f"{plain(source.name)} ({source.master}) has {len(inputs)} inputs"
+                return None, tuple(local_gates), f"{plain(source.name)} ({source.master}) has {len(inputs)} inputs"
             net = self.layout.net_of.get((source.name, inputs[0]))
-        return None, "the clock trace does not end"
+        return None, tuple(local_gates), "the clock trace does not end"
 
     def unit_of(self, name):
-        for unit, (_, prefixes) in self.units.items():
+        for unit, prefixes in self.units.items():
             if any(name.startswith(prefix) for prefix in prefixes):
                 return unit
         return None
@@ -324,35 +347,38 @@ class Check:
         self.check_count()
         self.check_kit()
         self.check_branches()
-        self.check_distance()
+        self.check_coverage()
         self.check_connections()
         self.check_revision()
 
     # SPARES AND REGISTERS
     def collect_spares(self):
-        unit_names = sorted(self.units, key=len, reverse=True)
         self.spares = {}
         self.ties = {}
         self.cluster_cells = defaultdict(list)
         for name, component in self.layout.components.items():
             if not name.startswith("spare_"):
                 continue
-            unit = next((unit for unit in unit_names if name.startswith(f"spare_{unit}_")), None)
-            match = re.match(r"^(\d+)_(.+)$", name[len(f"spare_{unit}_"):]) if unit else None
+            match = re.match(r"^spare_c(\d+)_(.+)$", name)
             if not match:
-                self.fail("kit", f"{name} belongs to no unit's cluster")
+                self.fail("kit", f"{name} belongs to no cluster")
                 continue
-            cluster = (unit, int(match.group(1)))
+            cluster = int(match.group(1))
             if component.x is not None:
                 self.cluster_cells[cluster].append(self.centre(component))
             if match.group(2).endswith("_tie"):
                 self.ties[name] = cluster
             else:
                 self.spares[name] = (cluster, match.group(2))
+        self.members = defaultdict(dict)
+        for name, (cluster, rest) in self.spares.items():
+            self.members[cluster][rest] = name
+        self.centres = {}
+        for cluster, cells in self.cluster_cells.items():
+            self.centres[cluster] = (sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
 
     def collect_registers(self):
         self.registers = defaultdict(list)
-        self.branches = defaultdict(set)
         for name, component in self.layout.components.items():
             if name.startswith("spare_") or not REGISTER.match(component.master):
                 continue
@@ -361,14 +387,14 @@ class Check:
                 self.fail("branches", f"register {plain(name)} belongs to no unit")
                 continue
             if component.x is None:
-                self.fail("distance", f"register {plain(name)} is not placed")
+                self.fail("coverage", f"register {plain(name)} is not placed")
                 continue
-            self.registers[unit].append(self.centre(component))
-            branch, reason = self.branch(name, "CLK")
+            branch, _, reason = self.branch(name, "CLK")
             if branch is None:
                 self.fail("branches", f"register {plain(name)}: clock traces to no branch ({reason})")
-            else:
-                self.branches[unit].add(branch)
+                continue
+            x, y = self.centre(component)
+            self.registers[unit].append((x, y, branch))
 
     # COUNT
     # Fill, decap, taps, macros and the spares' own ties are left out of the base.
@@ -380,28 +406,16 @@ class Check:
             if self.master(component).cell_class not in LEFT_OUT_CLASSES:
                 placed += 1
         self.share = 100.0 * len(self.spares) / placed if placed else 0.0
-        self.count_line = (f"spares {len(self.spares)} of {placed} placed standard cells ({self.share:.2f}%), "
-                           f"allowed {SHARE_LOW}% to {SHARE_HIGH}%")
+        self.count_line = (f"spares {len(self.spares)} in {len(self.members)} clusters, "
+                           f"{self.share:.2f}% of {placed} placed standard cells, allowed {SHARE_LOW}% to {SHARE_HIGH}%")
         if not SHARE_LOW <= self.share <= SHARE_HIGH:
-            self.fail("count", f"{len(self.spares)} spares are {self.share:.2f}% of {placed} placed standard cells, "
+            self.fail("count", f"{len(self.spares)} spares are {self.share:.3f}% of {placed} placed standard cells, "
                                f"outside {SHARE_LOW}% to {SHARE_HIGH}%")
 
     # KIT
-    def expected_kit(self, unit):
-        expected = {}
-        for kind, cell, number in KIT_GATES:
-            for position in range(number):
-                expected[f"{kind}_{position}"] = cell + FLAVOR
-        for branch in sorted(self.branches[unit]):
-            for position in range(FLOPS_PER_BRANCH):
-                expected[f"flop_{branch}_{position}"] = KIT_FLOP + FLAVOR
-        return expected
-
+    # Every cluster holds the gate kit and a pair of flops for each branch that its flops name.
     def check_kit(self):
         components = self.layout.components
-        self.members = defaultdict(dict)
-        for name, (cluster, rest) in self.spares.items():
-            self.members[cluster][rest] = name
         for name in list(self.spares) + list(self.ties):
             if components[name].status != "FIXED":
                 self.fail("kit", f"{name} is {components[name].status}, not FIXED")
@@ -410,16 +424,25 @@ class Check:
                 self.fail("kit", f"tie {name} has no spare {name[:-len('_tie')]}")
             if components[name].master != TIE_CELL + FLAVOR:
                 self.fail("kit", f"tie {name} is {components[name].master}, not {TIE_CELL}{FLAVOR}")
-        listed = {(unit, index) for unit, (count, _) in self.units.items() for index in range(count)}
-        for cluster in sorted(set(self.members) - listed):
-            self.fail("kit", f"spare_{cluster[0]}_{cluster[1]} is not in the unit table")
+        if not self.members:
+            self.fail("kit", "the layout holds no spare cluster")
+            return
+        for cluster in range(max(self.members) + 1):
+            if cluster not in self.members:
+                self.fail("kit", f"cluster spare_c{cluster} has no spares, though spare_c{max(self.members)} exists")
 
-        for unit, index in sorted(listed):
-            prefix = f"spare_{unit}_{index}"
-            members = self.members.get((unit, index), {})
-            if not members:
-                self.fail("kit", f"cluster {prefix} has no spares")
-            expected = self.expected_kit(unit)
+        for cluster, members in sorted(self.members.items()):
+            prefix = f"spare_c{cluster}"
+            expected = {}
+            for kind, cell, number in KIT_GATES:
+                for position in range(number):
+                    expected[f"{kind}_{position}"] = cell + FLAVOR
+            branches = sorted({match.group(1) for match in (re.match(r"^flop_(.+)_\d+$", rest) for rest in members) if match})
+            if not branches:
+                self.fail("kit", f"{prefix} holds no spare flop")
+            for branch in branches:
+                for position in range(FLOPS_PER_BRANCH):
+                    expected[f"flop_{branch}_{position}"] = KIT_FLOP + FLAVOR
             for rest, name in sorted(members.items()):
                 if rest not in expected:
                     self.fail("kit", f"{name} ({components[name].master}) is not in the kit of {prefix}")
@@ -429,81 +452,75 @@ class Check:
                     self.fail("kit", f"{name} has no tie cell {name}_tie")
             for rest in sorted(set(expected) - set(members)):
                 self.fail("kit", f"{prefix} lacks {prefix}_{rest} ({expected[rest]})")
-            wanted = Counter(expected.values())
-            found = Counter(components[name].master for name in members.values())
-            for cell in sorted(set(wanted) | set(found)):
-                if wanted[cell] != found[cell]:
-                    self.fail("kit", f"{prefix} holds {found[cell]} {cell}, the kit {wanted[cell]}")
 
     # FLOPS PER BRANCH
-    # Flops are counted on the branch that their clock pin traces to, whatever their names say.
+    # Flops count on the branch that their clock pin traces to, whatever their names say, and only
+    # when no local gate lies between them and the root.
     def check_branches(self):
         self.flop_branch = {}
-        self.present = {}
-        for unit, (count, _) in self.units.items():
-            needed = self.branches[unit]
-            for index in range(count):
-                traced = Counter()
-                for rest, name in self.members.get((unit, index), {}).items():
-                    if not self.layout.components[name].master.startswith(KIT_FLOP):
-                        continue
-                    branch, reason = self.branch(name, "CLK")
-                    self.flop_branch[name] = branch
-                    if branch is None:
-                        self.fail("branches", f"{name}: clock traces to no branch ({reason})")
-                        continue
-                    traced[branch] += 1
-                    match = re.match(r"^flop_(.+)_\d+$", rest)
-                    if match and match.group(1) != branch:
-                        self.fail("branches", f"{name} is clocked from {branch}")
-                for branch in sorted(needed):
-                    if traced[branch] == 0:
-                        self.fail("branches", f"unit {unit} cluster {index} has no spare flop on branch {branch}")
-                    elif traced[branch] < FLOPS_PER_BRANCH:
-                        self.fail("branches", f"unit {unit} cluster {index} has {traced[branch]} spare flop on branch {branch}")
-                for branch in sorted(set(traced) - needed):
-                    self.fail("branches", f"unit {unit} cluster {index} has spare flops on {branch}, which its registers do not use")
-                self.present[(unit, index)] = {branch for branch in needed if traced[branch] >= FLOPS_PER_BRANCH}
+        self.carried = {}
+        for cluster, members in sorted(self.members.items()):
+            traced = Counter()
+            for rest, name in sorted(members.items()):
+                if not self.layout.components[name].master.startswith(KIT_FLOP):
+                    continue
+                branch, local_gates, reason = self.branch(name, "CLK")
+                self.flop_branch[name] = branch
+                if branch is None:
+                    self.fail("branches", f"{name}: clock traces to no branch ({reason})")
+                    continue
+                if local_gates:
+                    self.fail("branches", f"{name} is clocked through the local gate {local_gates[0]}, below branch {branch}")
+                    continue
+                traced[branch] += 1
+                match = re.match(r"^flop_(.+)_\d+$", rest)
+                if match and match.group(1) != branch:
+                    self.fail("branches", f"{name} is clocked from {branch}")
+            self.carried[cluster] = {branch for branch, count in traced.items() if count >= FLOPS_PER_BRANCH}
+            for branch, count in sorted(traced.items()):
+                if count < FLOPS_PER_BRANCH:
+                    self.fail("branches", f"spare_c{cluster} has {count} spare flop on branch {branch}")
 
-    # DISTANCE
-    def check_distance(self):
+            # Branches of the registers that the cluster reaches
+            if cluster not in self.centres:
+                continue
+            cx, cy = self.centres[cluster]
+            reached = Counter(branch for points in self.registers.values() for x, y, branch in points
+                              if math.hypot(x - cx, y - cy) <= self.distance)
+            for branch in sorted(set(reached) - self.carried[cluster]):
+                self.fail("branches", f"spare_c{cluster} has no spare flop on branch {branch}, "
+                                      f"which {reached[branch]} registers within {self.distance} um use")
+
+    # COVERAGE
+    # A register is covered by a cluster within the cluster distance that carries its branch.
+    def check_coverage(self):
         self.rows = []
-        for unit, (count, _) in self.units.items():
-            centres = []
-            for index in range(count):
-                cells = self.cluster_cells.get((unit, index), [])
-                if cells:
-                    centres.append((index, sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells)))
+        self.lowest = 100.0
+        by_branch = defaultdict(list)
+        for cluster, branches in self.carried.items():
+            if cluster in self.centres:
+                for branch in branches:
+                    by_branch[branch].append(self.centres[cluster])
+        for unit in self.units:
             points = self.registers.get(unit, [])
             if not points:
-                self.fail("distance", f"unit {unit} has no registers")
-            nearest = defaultdict(list)
+                self.fail("coverage", f"unit {unit} has no registers")
+                self.rows.append((unit, 0, 0.0, math.inf, "-"))
+                self.lowest = 0.0
+                continue
             within = 0
-            for x, y in points if centres else []:
-                reach, index = min((math.hypot(x - cx, y - cy), index) for index, cx, cy in centres)
-                nearest[index].append((x, y))
-                if reach <= self.distance:
-                    within += 1
             worst = 0.0
-            for index, cx, cy in centres:
-                group = nearest.get(index, [])
-                if not group:
-                    self.fail("distance", f"spare_{unit}_{index} at ({cx:.1f}, {cy:.1f}) is nearest to none of its unit's registers")
-                    continue
-                mx = sum(x for x, _ in group) / len(group)
-                my = sum(y for _, y in group) / len(group)
-                offset = math.hypot(mx - cx, my - cy)
-                worst = max(worst, offset)
-                if offset > self.distance:
-                    self.fail("distance", f"spare_{unit}_{index} at ({cx:.1f}, {cy:.1f}) is {offset:.1f} um from its "
-                                          f"{len(group)} registers' centroid ({mx:.1f}, {my:.1f}), over {self.distance} um")
-            needed = sorted(self.branches[unit])
-            common = set(needed)
-            for index in range(count):
-                common &= self.present.get((unit, index), set())
-            spares = sum(1 for cluster, _ in self.spares.values() if cluster[0] == unit)
-            self.rows.append((unit, f"{len(centres)}/{count}", spares, " ".join(needed) or "-",
-                              " ".join(sorted(common)) or "-", worst, 100.0 * within / len(points) if points else 0.0))
+            for x, y, branch in points:
+                reach = min((math.hypot(x - cx, y - cy) for cx, cy in by_branch.get(branch, [])), default=math.inf)
+                worst = max(worst, reach)
+                within += reach <= self.distance
+            share = 100.0 * within / len(points)
+            self.lowest = min(self.lowest, share)
+            branches = " ".join(sorted({branch for _, _, branch in points}))
+            self.rows.append((unit, len(points), share, worst, branches))
+            if share < COVERAGE_LOW:
+                self.fail("coverage", f"unit {unit}: {share:.1f}% of {len(points)} registers lie within {self.distance} um "
+                                      f"of a cluster with their branch, under {COVERAGE_LOW:g}%")
 
     # TIES AND OUTPUTS
     # Spares that the change list names are in use and keep only the count and kit rules.
@@ -516,7 +533,7 @@ class Check:
             for pin in master.inputs:
                 if components[name].master.startswith(KIT_FLOP) and pin == "CLK":
                     if name not in self.flop_branch and self.branch(name, pin)[0] is None:
-                        self.fail("ties", f"{name}/CLK is on no branch ({self.branch(name, pin)[1]})")
+                        self.fail("ties", f"{name}/CLK is on no branch ({self.branch(name, pin)[2]})")
                     continue
                 net = self.layout.net_of.get((name, pin))
                 if net is None:
@@ -527,7 +544,7 @@ class Check:
                 if len(others) != 1 or len(tie_cells) != 1:
                     listed = " ".join(f"{plain(instance)}/{other}" for instance, other in others[:4])
                     self.fail("ties", f"{name}/{pin} is on net {plain(net)} with {listed or 'no other pin'}")
-                elif not tie_cells[0].startswith(f"spare_{cluster[0]}_{cluster[1]}_"):
+                elif not tie_cells[0].startswith(f"spare_c{cluster}_"):
                     self.fail("ties", f"{name}/{pin} is tied by {plain(tie_cells[0])}, outside its cluster")
             for pin in master.outputs:
                 net = self.layout.net_of.get((name, pin))
@@ -576,19 +593,21 @@ class Check:
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("layout", help="routed DEF")
+    parser.add_argument("layout", help="placed or routed DEF")
     parser.add_argument("units", help="spare unit table")
+    parser.add_argument("settings", help="flow settings, for the root gates")
     parser.add_argument("--changes", help="change list of the metal ECO")
     arguments = parser.parse_args()
 
     try:
         platform = platform_dir()
         units = read_units(arguments.units)
+        root_gates = read_root_gates(arguments.settings)
         in_use = read_changes(arguments.changes) if arguments.changes else set()
         distance = cluster_distance(platform)["distance"]
         masters = read_lefs(platform)
         layout = read_def(arguments.layout)
-        check = Check(layout, masters, units, distance, in_use)
+        check = Check(layout, masters, units, root_gates, distance, in_use)
         missing = sorted(name for name in in_use if name not in check.by_plain)
         check.run()
     except CheckError as error:
@@ -598,21 +617,26 @@ def main():
     for name in missing:
         check.fail("changes", f"change list names {name}, which the layout lacks")
 
-    print(f"layout {arguments.layout}, cluster distance {distance} um")
+    print(f"layout {arguments.layout}, cluster distance {distance} um, root gates {' '.join(root_gates)}")
     if arguments.changes:
         used = sorted(name for name in check.spares if plain(name) in check.in_use)
         print(f"change list {arguments.changes}: {len(used)} spares in use {' '.join(used)}")
-    header = f"{'unit':11} {'clusters':>8} {'spares':>6}  {'branches needed':28} {'present in all':28} {'offset um':>9} {'within D':>8}"
-    print(header)
-    for unit, clusters, count, needed, common, worst, within in check.rows:
-        print(f"{unit:11} {clusters:>8} {count:6d}  {needed:28} {common:28} {worst:9.1f} {within:7.0f}%")
+    print(f"{'cluster':8} {'centre um':>16} {'spares':>6}  branches")
+    for cluster, members in sorted(check.members.items()):
+        x, y = check.centres.get(cluster, (math.nan, math.nan))
+        print(f"spare_c{cluster:<2} ({x:6.1f}, {y:6.1f}) {len(members):6d}  {' '.join(sorted(check.carried.get(cluster, ()))) or '-'}")
+    print(f"{'unit':11} {'registers':>9} {'within D':>8} {'worst um':>8}  branches")
+    for unit, count, share, worst, branches in check.rows:
+        print(f"{unit:11} {count:9d} {share:7.1f}% {worst:8.1f}  {branches}")
     print(check.count_line)
     print(f"revision field {''.join(reversed(check.revision))} (bit 7 first)")
+    print(f"FIGURE spare_clusters {len(check.members)}")
     print(f"FIGURE spare_cells {len(check.spares)}")
     print(f"FIGURE spare_share_pct {check.share:.2f}")
+    print(f"FIGURE spare_coverage_min_pct {check.lowest:.1f}")
 
     failures = 0
-    for rule in ("count", "kit", "branches", "distance", "ties", "outputs", "revision", "changes"):
+    for rule in ("count", "kit", "branches", "coverage", "ties", "outputs", "revision", "changes"):
         messages = check.failures.get(rule, [])
         failures += len(messages)
         for message in messages[:25]:

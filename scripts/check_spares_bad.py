@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import subprocess
 import sys
@@ -7,8 +8,8 @@ from pathlib import Path
 
 SCRIPTS = Path(__file__).resolve().parent
 sys.path.insert(0, str(SCRIPTS))
-from check_spares import LEFT_OUT_CLASSES, read_def, read_lefs  # noqa: E402
-from spare_distance import platform_dir  # noqa: E402
+from check_spares import LEFT_OUT_CLASSES, REGISTER, Check, read_def, read_lefs, read_root_gates, read_units  # noqa: E402
+from spare_distance import cluster_distance, platform_dir  # noqa: E402
 
 
 # DEF EDITS
@@ -87,6 +88,22 @@ class DefText:
         head = f"    - {net}"
         self.lines[index] = head + f" ( {instance} {pin} )" + line[len(head):]
 
+    def add_component(self, name, master, x, y):
+        end = self.section["END COMPONENTS"]
+        self.lines.insert(end, f"    - {name} {master} + PLACED ( {x} {y} ) N ;\n")
+        self.bump("COMPONENTS", 1)
+
+    def add_net(self, name, instance, pin):
+        end = self.section["END NETS"]
+        self.lines.insert(end, f"    - {name} ( {instance} {pin} ) + USE CLOCK ;\n")
+        self.bump("NETS", 1)
+
+    def bump(self, section, added):
+        header = self.section[section]
+        count = int(self.lines[header].split()[1])
+        self.lines[header] = f"{section} {count + added} ;\n"
+        self.find_sections()
+
     def remove(self, names):
         names = set(names)
         kept = []
@@ -118,13 +135,15 @@ def run(command):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("layout", help="good routed DEF, which must pass")
+    parser.add_argument("layout", help="good placed or routed DEF, which must pass")
     parser.add_argument("folder", help="folder for the bad copies")
     parser.add_argument("--units", default="flow/spare_units.txt")
+    parser.add_argument("--settings", default="flow/settings.tcl")
     arguments = parser.parse_args()
     folder = Path(arguments.folder)
     folder.mkdir(parents=True, exist_ok=True)
     check = [sys.executable, str(SCRIPTS / "check_spares.py")]
+    inputs = [arguments.units, arguments.settings]
     fingerprint = [sys.executable, str(SCRIPTS / "fingerprint.py")]
 
     good = read_def(arguments.layout)
@@ -134,19 +153,28 @@ def main():
     if not spares:
         raise SystemExit(f"{arguments.layout} holds no spares")
 
+    # The good layout as the check sees it
+    distance = cluster_distance()["distance"]
+    seen = Check(good, masters, read_units(arguments.units), read_root_gates(arguments.settings), distance, set())
+    seen.run()
+
     def cluster_of(name):
-        return re.match(r"^(spare_[a-z0-9]+_\d+)_", name).group(1)
+        return re.match(r"^(spare_c\d+)_", name).group(1)
 
     def members(cluster):
         return [name for name in names if name.startswith(cluster + "_")]
 
-    # Clusters that the cases pick, by what they hold
-    two_branch = next(cluster_of(name) for name in spares
-                      if "_flop_clk_" in name and any(other.startswith(cluster_of(name) + "_flop_gate_") for other in spares))
-    gated = sorted({re.match(r"^.*_flop_(gate_\w+)_\d+$", name).group(1) for name in spares
-                    if re.match(r"^" + two_branch + r"_flop_gate_", name)})[0]
-    one_branch = next(cluster_of(name) for name in spares if name.endswith("_flop_clk_0")
-                      and not any(other.startswith(cluster_of(name) + "_flop_") and "_flop_clk_" not in other for other in spares))
+    def reached(index, branch):
+        cx, cy = seen.centres[index]
+        return sum(1 for points in seen.registers.values() for x, y, other in points
+                   if other == branch and math.hypot(x - cx, y - cy) <= distance)
+
+    # Clusters that the cases pick, by what they carry and reach
+    two_branch = next(f"spare_c{index}" for index, branches in sorted(seen.carried.items())
+                      if "clk" in branches and any(branch.startswith("gate_") for branch in branches))
+    gated = sorted(branch for branch in seen.carried[int(two_branch[len("spare_c"):])] if branch.startswith("gate_"))[0]
+    clk_cluster = next(f"spare_c{index}" for index, branches in sorted(seen.carried.items())
+                       if "clk" in branches and reached(index, "clk"))
     gates = [name for name in spares if re.search(r"_(nand2|nor2|xor2)_\d+$", name)]
     wired_spare = next(name for name in gates if name.endswith("_nand2_0"))
     untied_spare = next(name for name in gates if name.endswith("_nor2_1"))
@@ -154,15 +182,27 @@ def main():
     design_net = next(net for net, pins in good.nets.items()
                       if not net.startswith("spare_") and len(pins) >= 2 and all(instance != "PIN" for instance, _ in pins))
 
-    # A whole cluster far from its registers, with the die kept around it
-    far = cluster_of(spares[0])
-    far_y = max(good.components[name].y for name in members(far))
-    shift = 100000 if far_y + 100000 < good.die[3] - 10000 else -100000
+    # The unit that the fewest clusters cover, with those clusters moved 100 um away
+    def covering(unit):
+        found = set()
+        for x, y, branch in seen.registers[unit]:
+            for index, branches in seen.carried.items():
+                cx, cy = seen.centres[index]
+                if branch in branches and math.hypot(x - cx, y - cy) <= distance:
+                    found.add(f"spare_c{index}")
+        return found
 
-    # Enough whole clusters out to fall under the low bound
+    bare_unit = min(seen.units, key=lambda unit: (len(covering(unit)), unit))
+    far = sorted(covering(bare_unit))
+    shifts = {}
+    for cluster in far:
+        top = max(good.components[name].y for name in members(cluster))
+        shifts[cluster] = 100000 if top + 100000 < good.die[3] - 10000 else -100000
+
+    # Enough whole clusters out to fall under the low bound, the last ones first
     placed = sum(1 for component in good.components.values() if component.status != "UNPLACED"
                  and not component.name.endswith("_tie") and masters[component.master].cell_class not in LEFT_OUT_CLASSES)
-    clusters = sorted({cluster_of(name) for name in spares}, reverse=True)
+    clusters = sorted({cluster_of(name) for name in spares}, key=lambda cluster: -int(cluster[len("spare_c"):]))
     dropped = []
     left = len(spares)
     while left >= 0.8 / 100 * (placed - (len(spares) - left)):
@@ -178,16 +218,44 @@ def main():
     if clock_net is None:
         raise SystemExit(f"{two_branch}_flop_clk_0/CLK is on no net in the good layout")
 
+    # Local gates as the RTL will bring them: one below the lanes' root gate, and a second one
+    # below the first, each taking over the clock pins of a few weight registers.
+    root_net = next((net for net, pins in good.nets.items() if ("u_gate_lanes.u_icg", "GCLK") in pins), None)
+    if root_net is None:
+        raise SystemExit("no net below u_gate_lanes.u_icg in the good layout")
+    weight_registers = sorted(name for name in names if name.startswith("u_weight_pipe.")
+                              and REGISTER.match(good.components[name].master) and seen.branch(name, "CLK")[0] == "gate_lanes")
+    if len(weight_registers) < 40:
+        raise SystemExit("the good layout has fewer than 40 weight registers on gate_lanes")
+    local_gates = [r"u_weight_pipe.g_record\[1\].u_local_gate.u_icg", r"u_weight_pipe.g_record\[2\].u_local_gate.u_icg"]
+    local_nets = [r"u_weight_pipe.g_record\[1\].local_clk", r"u_weight_pipe.g_record\[2\].local_clk"]
+    lanes_cluster = next(index for index, branches in sorted(seen.carried.items()) if "gate_lanes" in branches)
+    lanes_flop = f"spare_c{lanes_cluster}_flop_gate_lanes_0"
+
+    def local_gated(edit):
+        first = good.components[weight_registers[0]]
+        for gate, net, source in zip(local_gates, local_nets, [root_net, local_nets[0]]):
+            edit.add_component(gate, "ICGx1_ASAP7_75t_L", first.x, first.y)
+            edit.add_net(net, gate, "GCLK")
+            edit.connect(gate, "CLK", source)
+        for index, register in enumerate(weight_registers[:40]):
+            edit.connect(register, "CLK", local_nets[index // 20])
+
+    def flop_local(edit):
+        local_gated(edit)
+        edit.connect(lanes_flop, "CLK", local_nets[0])
+
     def branch_moved(edit):
         for index in (0, 1):
             edit.connect(f"{two_branch}_flop_{gated}_{index}", "CLK", clock_net)
 
     def flops_removed(edit):
-        edit.remove([name for name in members(one_branch) if "_flop_clk_" in name])
+        edit.remove([name for name in members(clk_cluster) if "_flop_clk_" in name])
 
-    def cluster_far(edit):
-        for name in members(far):
-            edit.move(name, 0, shift)
+    def clusters_far(edit):
+        for cluster in far:
+            for name in members(cluster):
+                edit.move(name, 0, shifts[cluster])
 
     def output_wired(edit):
         edit.connect(wired_spare, "Y", design_net)
@@ -213,17 +281,18 @@ def main():
         idle = next(pair for pair in pairs if pair != loaded[0])
         edit.connect(idle[0], idle[1], good.net_of[loaded[0]])
 
-    unit_of_one = one_branch.split("_")[1]
     cases = [
-        ("branch_moved", branch_moved, f"cluster {two_branch.rsplit('_', 1)[1]} has no spare flop on branch {gated}"),
-        ("flops_removed", flops_removed, f"unit {unit_of_one} cluster {one_branch.rsplit('_', 1)[1]} has no spare flop on branch clk"),
-        ("cluster_far", cluster_far, f"FAIL distance: {far} at"),
-        ("output_wired", output_wired, f"FAIL outputs: {wired_spare}/Y drives net"),
-        ("input_untied", input_untied, f"FAIL ties: {untied_spare}/B is on no net"),
-        ("wrong_master", wrong_master, f"FAIL kit: {wrong_master_spare} is NAND2x2_ASAP7_75t_L"),
-        ("too_few", too_few, "FAIL count:"),
-        ("revision_apart", revision_apart, "FAIL revision: bit 3: cells are in rows"),
-        ("revision_both", revision_both, "FAIL revision: bit 5: the bit's net is on 2"),
+        ("branch_moved", branch_moved, 1, f"FAIL branches: {two_branch}_flop_{gated}_0 is clocked from clk"),
+        ("flops_removed", flops_removed, 1, f"FAIL branches: {clk_cluster} has no spare flop on branch clk, which"),
+        ("clusters_far", clusters_far, 1, f"FAIL coverage: unit {bare_unit}:"),
+        ("local_gates", local_gated, 0, "SPARES PASS"),
+        ("flop_local_gate", flop_local, 1, f"FAIL branches: {lanes_flop} is clocked through the local gate"),
+        ("output_wired", output_wired, 1, f"FAIL outputs: {wired_spare}/Y drives net"),
+        ("input_untied", input_untied, 1, f"FAIL ties: {untied_spare}/B is on no net"),
+        ("wrong_master", wrong_master, 1, f"FAIL kit: {wrong_master_spare} is NAND2x2_ASAP7_75t_L"),
+        ("too_few", too_few, 1, "FAIL count:"),
+        ("revision_apart", revision_apart, 1, "FAIL revision: bit 3: cells are in rows"),
+        ("revision_both", revision_both, 1, "FAIL revision: bit 5: the bit's net is on 2"),
     ]
 
     failures = []
@@ -240,27 +309,31 @@ def main():
             print(f"{label:22} exit {returncode}: {shown.strip()[:150]}")
 
     # GOOD LAYOUT
-    expect("good", check + [arguments.layout, arguments.units], 0, "SPARES PASS")
+    expect("good", check + [arguments.layout] + inputs, 0, "SPARES PASS")
 
-    # BAD COPIES
-    for label, edit_case, message in cases:
+    # EDITED COPIES
+    for label, edit_case, code, message in cases:
         edit = DefText(arguments.layout)
         edit_case(edit)
         path = folder / f"{label}.def"
         edit.write(path)
-        expect(label, check + [str(path), arguments.units], 1, message)
+        expect(label, check + [str(path)] + inputs, code, message)
 
     # CHANGE LISTS AND INPUT FILES
     changes = folder / "changes_wired.txt"
     changes.write_text(f"break {wired_spare} Y\nmake {wired_spare} Y {design_net}\n")
-    expect("output_wired_in_use", check + [str(folder / "output_wired.def"), arguments.units, "--changes", str(changes)], 0, "SPARES PASS")
+    expect("output_wired_in_use", check + [str(folder / "output_wired.def")] + inputs + ["--changes", str(changes)], 0, "SPARES PASS")
     unparsed = folder / "changes_unparsed.txt"
     unparsed.write_text(f"swap {wired_spare} Y\n")
-    expect("changes_unparsed", check + [arguments.layout, arguments.units, "--changes", str(unparsed)], 1, "unparsed change")
+    expect("changes_unparsed", check + [arguments.layout] + inputs + ["--changes", str(unparsed)], 1, "unparsed change")
     units = folder / "units_unparsed.txt"
-    units.write_text(Path(arguments.units).read_text() + "lane9 many g_lane[9].\n")
-    expect("units_unparsed", check + [arguments.layout, str(units)], 1, "unparsed unit")
-    expect("layout_missing", check + [str(folder / "missing.def"), arguments.units], 1, "no layout")
+    units.write_text(Path(arguments.units).read_text() + "lane9\n")
+    expect("units_unparsed", check + [arguments.layout, str(units), arguments.settings], 1, "unparsed unit")
+    settings = folder / "settings_no_roots.tcl"
+    settings.write_text("".join(line for line in Path(arguments.settings).read_text().splitlines(keepends=True)
+                                if not line.startswith("set root_gates ")))
+    expect("settings_no_roots", check + [arguments.layout, arguments.units, str(settings)], 1, "sets no root_gates list")
+    expect("layout_missing", check + [str(folder / "missing.def")] + inputs, 1, "no layout")
 
     # FINGERPRINT
     print_file = folder / "base.fingerprint"
@@ -278,7 +351,7 @@ def main():
     if failures:
         print(f"{len(failures)} cases went wrong: {' '.join(failures)}")
         sys.exit(1)
-    print("every bad copy failed and the good layout passed")
+    print("every bad copy failed and the good layouts passed")
 
 
 if __name__ == "__main__":

@@ -11,8 +11,8 @@ from pathlib import Path
 # Gates of a cluster by kind (name part, master, count), and the flop that each clock branch gets twice.
 FLAVOR = "_ASAP7_75t_L"
 KIT_GATES = [
-    ("nand2", "NAND2x1", 4),
-    ("nor2", "NOR2x1", 3),
+    ("nand2", "NAND2x1", 3),
+    ("nor2", "NOR2x1", 2),
     ("inv1", "INVx1", 1),
     ("inv4", "INVx4", 1),
     ("buf2", "BUFx2", 1),
