@@ -25,7 +25,7 @@ include tools/checks_power.mk
 
 .PHONY: all test $(CI_STEPS) model formal survivors sim sim-lanes2 synth units equiv equiv-routed \
         eco-metal eco-metal-views metal-synth metal-case metal-tests metal-bad \
-        floorplan pdn place cts grt route eco finish gds views picture \
+        floorplan pdn place cts grt route eco recover recover-bad finish gds views picture \
         early signoff power-breakdown checks check-floorplan check-spares check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
 
 all: gds
@@ -82,8 +82,16 @@ route: grt
 eco: route
 	$(STAGE) $(FLOW_BUILD)/5_3.stamp $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5.stamp flow/eco.tcl -- $(PNR) flow/eco.tcl $(FLOW_BUILD)/5_3_eco.log
 
-finish: eco
-	$(STAGE) $(FLOW_BUILD)/6.stamp $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/5_3.stamp flow/finish.tcl -- $(PNR) flow/finish.tcl $(FLOW_BUILD)/6_finish.log
+# Power recovery may price its changes with sign-off's workload activity (RECOVER_ACTIVITY=FILE)
+# and take changes made by hand (RECOVER_CHANGES=FILE); it runs without either.
+RECOVER_ACTIVITY ?=
+RECOVER_CHANGES ?=
+RECOVER_ENV = env RECOVER_ACTIVITY=$(RECOVER_ACTIVITY) RECOVER_CHANGES=$(RECOVER_CHANGES)
+recover: eco
+	$(STAGE) $(FLOW_BUILD)/5_4.stamp $(FLOW_BUILD)/5_4_recover.odb $(FLOW_BUILD)/5_3.stamp flow/recover.tcl $(RECOVER_ACTIVITY) $(RECOVER_CHANGES) -- $(RECOVER_ENV) $(PNR) flow/recover.tcl $(FLOW_BUILD)/5_4_recover.log
+
+finish: recover
+	$(STAGE) $(FLOW_BUILD)/6.stamp $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/5_4.stamp flow/finish.tcl -- $(PNR) flow/finish.tcl $(FLOW_BUILD)/6_finish.log
 
 gds: finish
 	$(STAGE) $(FLOW_BUILD)/gds.stamp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6.stamp flow/gds_merge.py -- $(PYTHON_EXE) flow/gds_merge.py $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.gds
@@ -262,6 +270,18 @@ metal-bad:
 	! cmp -s $(BASE)/6_final.def build/metal/bad_base/6_final.def
 	! $(MAKE) eco-metal CHANGE=tests/cases/eco_revision.txt METAL_BUILD=build/metal/bad_moved BASE=build/metal/bad_base
 	@echo "METAL BAD INPUTS: both stopped the stage"
+
+# The power recovery's own check must stop the stage on a hand change that breaks the margin.
+# It runs on the routed base in a folder of its own.
+RECOVER_BAD := build/recover_bad
+recover-bad: eco
+	mkdir -p $(RECOVER_BAD)
+	rm -f $(RECOVER_BAD)/5_4_recover*
+	ln -sf $(realpath $(FLOW_BUILD))/5_3_eco.odb $(RECOVER_BAD)/5_3_eco.odb
+	! env FLOW_BUILD=$(RECOVER_BAD) RECOVER_CHANGES=tests/cases/recover_bad.txt $(PNR) flow/recover.tcl $(RECOVER_BAD)/5_4_recover.log
+	grep -q '^CHECK FAIL' $(RECOVER_BAD)/5_4_recover.rpt
+	test ! -e $(RECOVER_BAD)/5_4_recover.odb
+	@echo "RECOVER BAD INPUT: the check stopped the stage"
 
 # CONTINUOUS INTEGRATION
 # The function checks, the layout at full size through detailed routing and fill, the

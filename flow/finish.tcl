@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/settings.tcl
-load_stage 5_3_eco
+load_stage 5_4_recover
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -22,6 +22,10 @@ set flow_corners {slow SS fast FF}
 if {[info exists ::env(VIEW_CORNER)]} {
   set flow_corners [list $::env(VIEW_CORNER) $::env(VIEW_CORNER)]
 }
+# A stage that estimates power sets power_corner, and the corner is timed as typical beside the others.
+if {[info exists power_corner]} {
+  dict set flow_corners typical $power_corner
+}
 define_corners {*}[dict keys $flow_corners]
 dict for {corner kit_corner} $flow_corners {
   foreach lib [corner_libs $kit_corner] {

@@ -84,3 +84,12 @@ set cts_max_skew 40
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# POWER RECOVERY
+# Every path through a recovered cell keeps 5% of the 625 ps period at the slow corner, the wire
+# allowance of a metal-only fix through a spare cell
+set recover_setup_margin 31.25
+set recover_hold_margin 5          ;# the hold margin of the routed ECO
+set recover_flavors {SL L R}       ;# lowest threshold first
+# Synchronizer flops keep their flavor, since a slower flop resolves metastability more slowly
+set recover_kept_cells {*.meta$* *.out_sync$* u_*_reset.rst$*}
