@@ -199,7 +199,7 @@ signoff: gds
 # make eco-metal CHANGE=FILE METAL_BUILD=FOLDER rewires the routed base in metal and vias alone, into
 # a folder of its own. The base must match the committed fingerprint of the release.
 BASE ?= build/flow
-FINGERPRINT ?= flow/fingerprint_release12.txt
+FINGERPRINT ?= flow/fingerprint_release13.txt
 METAL_BUILD ?=
 CHANGE ?=
 METAL_ENV = env ECO_BASE=$(BASE) ECO_BUILD=$(METAL_BUILD) ECO_CHANGES=$(CHANGE)
