@@ -106,9 +106,9 @@ def read_units(path):
         words = line.split("#")[0].split()
         if not words:
             continue
-        if len(words) < 3 or not words[1].isdigit():
+        if len(words) < 2 or words[1].isdigit():
             fail(f"{path} line {number} is not parsed: {line.strip()}")
-        units.append((words[0], words[2:]))
+        units.append((words[0], words[1:]))
     if not units:
         fail(f"{path} lists no unit")
     return units
@@ -495,6 +495,8 @@ def main():
 
     # UNITS OF REGISTERS, SRAMS AND CLOCK TREE CELLS
     def unit_of_name(inst):
+        if re.match(r"spare_c\d+_", inst):
+            return "spares"
         for unit, prefixes in units:
             if inst.startswith(f"spare_{unit}_") or any(inst.startswith(prefix) for prefix in prefixes):
                 return unit
@@ -599,7 +601,7 @@ def main():
             row["comb"] += dynamic(inst)
         row["leakage"] += power[inst][3]
         row["total"] += power[inst][4]
-    known = [name for name, _ in units] + ["shared", "top"]
+    known = [name for name, _ in units] + ["spares", "shared", "top"]
     for name in by_unit:
         if name not in known:
             fail(f"cells went to an unknown unit {name}")
