@@ -26,7 +26,7 @@ include tools/checks_power.mk
 .PHONY: all test $(CI_STEPS) model formal survivors sim sim-lanes2 synth units equiv equiv-routed \
         eco-metal eco-metal-views metal-synth metal-case metal-tests metal-bad \
         floorplan pdn place cts grt route eco recover recover-bad finish gds views picture \
-        early signoff power-breakdown checks check-floorplan check-spares check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
+        early signoff power-breakdown ir-trace checks check-floorplan check-spares check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
 
 all: gds
 
@@ -182,6 +182,15 @@ power-breakdown:
 	    BREAKDOWN_OUT=build/power_breakdown/grade_$${grade%%:*} \
 	    openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/power_breakdown.tcl || exit 1; \
 	done
+
+# IR-DROP TRACE
+# Worst point of each rail, and each instance's share of its drop, for two sign-off runs of one grade.
+IR_OLD_RUN ?=
+IR_NEW_RUN ?= build/signoff/prairie_cmb
+ir-trace:
+	@test -n "$(IR_OLD_RUN)" || { echo "ir-trace needs IR_OLD_RUN, a sign-off run of the earlier layout"; exit 1; }
+	scripts/ir_trace/trace.sh build/ir_trace $(IR_OLD_RUN) $(IR_OLD_RUN)/layout/final.def \
+	  $(IR_NEW_RUN) $(IR_NEW_RUN)/layout/final.def $(CHECK_THREADS)
 
 # SIGN-OFF
 early: place
