@@ -3,33 +3,33 @@ prairie_cmb,bench_cycles_per_token,16.643
 prairie_cmb,bench_first_word_cycles,18
 prairie_cmb,bench_workload_end_ns,6079.3
 prairie_cmb,bench_workload_start_ns,398.7
-prairie_cmb,cell_area_um2,9259.31
+prairie_cmb,cell_area_um2,8690.63
 prairie_cmb,core_area_um2,29814.4
 prairie_cmb,die_area_um2,31334.7
 prairie_cmb,excepted_endpoints,236
 prairie_cmb,exceptions,14
-prairie_cmb,hold_slack_ns,0.007387
+prairie_cmb,hold_slack_ns,0.006501
 prairie_cmb,max_delays_ns,0.666667
 prairie_cmb,period_ns,0.666667
-prairie_cmb,power_mw,155.333
-prairie_cmb,setup_slack_ns,0.055894
-prairie_cmb,synth_cells,51866
-prairie_cmb,timed_endpoints,46516
-prairie_cmb,wire_length_um,428425
+prairie_cmb,power_mw,149.341
+prairie_cmb,setup_slack_ns,0.043986
+prairie_cmb,synth_cells,47184
+prairie_cmb,timed_endpoints,47080
+prairie_cmb,wire_length_um,429281
 prairie_cmb_1600,bench_cycles_per_token,16.643
 prairie_cmb_1600,bench_first_word_cycles,18
 prairie_cmb_1600,bench_workload_end_ns,5701.9
 prairie_cmb_1600,bench_workload_start_ns,376.2
-prairie_cmb_1600,cell_area_um2,9259.31
+prairie_cmb_1600,cell_area_um2,8690.63
 prairie_cmb_1600,core_area_um2,29814.4
 prairie_cmb_1600,die_area_um2,31334.7
 prairie_cmb_1600,excepted_endpoints,236
 prairie_cmb_1600,exceptions,14
-prairie_cmb_1600,hold_slack_ns,0.007387
+prairie_cmb_1600,hold_slack_ns,0.006501
 prairie_cmb_1600,max_delays_ns,0.625
 prairie_cmb_1600,period_ns,0.625
-prairie_cmb_1600,power_mw,165.69
-prairie_cmb_1600,setup_slack_ns,0.014227
-prairie_cmb_1600,synth_cells,51866
-prairie_cmb_1600,timed_endpoints,46516
-prairie_cmb_1600,wire_length_um,428425
+prairie_cmb_1600,power_mw,159.298
+prairie_cmb_1600,setup_slack_ns,0.011069
+prairie_cmb_1600,synth_cells,47184
+prairie_cmb_1600,timed_endpoints,47080
+prairie_cmb_1600,wire_length_um,429281
