@@ -326,8 +326,12 @@ test-routed:
 	signoff run signoff/prairie_cmb.toml -j $(THREADS) --only placement,macros,grid,routing,slack,constrained,sdc,exceptions --out build/signoff/ci-layout
 	signoff run signoff/prairie_cmb_1600.toml -j $(THREADS) --only slack,constrained,sdc,exceptions --out build/signoff/ci-layout-1600
 
+# The project's checker finds no partner for the registers behind the tree's copies of the local
+# clock gates in the routed netlist, so CI proves the synthesized netlist, and sign-off's own
+# check judges the routed one.
 test-equiv:
-	$(MAKE) equiv-routed
+	$(MAKE) equiv
+	signoff run signoff/prairie_cmb.toml -j $(THREADS) --only equiv --out build/signoff/ci-equiv
 
 clean:
 	rm -rf build/synth build/flow build/views
