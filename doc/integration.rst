@@ -66,6 +66,33 @@ Power
   the chip's M8 and M9 grid is the chip's own budget and comes on top.
 - Idle instances (attention layers) stop their pipelines with four root clock
   gates. The SRAMs stay clocked with chip enable low.
+- For the chip's power budget, release 1.3 draws the figures below at the
+  typical corner (run ``r13-base``). The SRAM figures are the specification's
+  allowance of 2 mW (2.14 mW at 1.6 GHz) per SRAM over its typical-only
+  Liberty, so they are estimates.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 52 24 24
+
+     * - figure, one instance
+       - 1.5 GHz
+       - 1.6 GHz
+     * - standard cells on the workload, power check
+       - 50.63 mW
+       - 54.02 mW
+     * - standard cells on the workload, sign-off
+       - 50.29 mW
+       - 53.64 mW
+     * - standard cells, idle
+       - 4.21 mW
+       - 4.48 mW
+     * - total on the workload, sign-off, SRAMs included
+       - 149.3 mW
+       - 159.3 mW
+
+  Release 1.2's standard cells drew 56.73 and 60.53 mW on the workload and
+  4.54 and 4.83 mW idle (power check).
 
 Hand-off views
 ==============

@@ -880,7 +880,8 @@ arrival of 165 to 195 ps, the launching register's 215 ps, the ICG's derated
 setup of 58.5 ps, the 20 ps setup uncertainty and the 22.5 ps of common path
 credit, that is about 506 ps at 625 ps and 548 ps at 666.7 ps. The enables
 are shallow (the FIFO's store logic and pointer compare, the weight load and
-the token start), and the worst one keeps 99 ps of slack at 1.6 GHz.
+the token start), and the worst one keeps 99 ps of slack at 1.6 GHz (run
+r13a, before the power recovery).
 
 Hold repair by class
 --------------------
