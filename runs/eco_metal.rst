@@ -2,12 +2,13 @@
 Metal-only ECO
 ==============
 
-The metal-only stage changes connections on release 1.2's routed base and
-nothing else. ``make eco-metal CHANGE=FILE METAL_BUILD=FOLDER`` runs it into
+The metal-only stage changes connections on a released routed base (release
+1.2's first, release 1.3's now) and nothing else. ``make eco-metal CHANGE=FILE METAL_BUILD=FOLDER`` runs it into
 a folder of its own:
 
-- ``scripts/fingerprint.py`` compares the base's DEF with
-  ``flow/fingerprint_release12.txt`` and stops the stage if they differ.
+- ``scripts/fingerprint.py`` compares the base's DEF with the release's
+  fingerprint (``flow/fingerprint_release13.txt`` by default) and stops the
+  stage if they differ.
 - The patch session (``flow/eco_metal.tcl``) reads the base DEF, removes the
   fill, applies the change list, removes the wiring of every listed net and
   any net left without a pin, and fails if a cell changed or a net ends with
@@ -138,6 +139,62 @@ the stage stopped on each:
 - A copy of the base's DEF with its first placed cell moved by one site
   (0.054 um). The fingerprint check stopped the stage before any session ran:
   ``row y 2.16 um differs (469 instances, the base 469)``.
+
+On the release 1.3 base
+=======================
+
+Release 1.3 is a new base with its own fingerprint
+(``flow/fingerprint_release13.txt``), which ``make eco-metal`` now checks by
+default. Its spares are named by cluster, so ``eco_spare`` uses the XOR2 and
+the ``clk`` flop of cluster 2 (``spare_c2_xor2_0``, ``spare_c2_flop_clk_0``),
+next to the revision cells and the registers unit's event registers, and
+``eco_bad_resize`` names a spare of the same cluster. Both changes and both
+bad inputs ran again on the clean build of release commit 5f2da9f, after its
+release runs, with ``make metal-tests THREADS=4`` and ``make metal-bad``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - ``eco_revision``
+     - ``eco_spare``
+   * - nets of the change list, and nets whose wiring changed (stage)
+     - 4 and the same 4
+     - 6 and the same 6
+   * - ``nets_rerouted`` (sign-off, ``frozen``)
+     - 2
+     - 6
+   * - ``cells_added``, ``_moved``, ``_resized``; ``cells_removed``
+     - 0, 0, 0; 2
+     - 0, 0, 0; 1, bit 7's tie-low cell
+   * - ``frozen``: base layers, pins, outline
+     - 0 changes each, both grades
+     - 0 changes each, both grades
+   * - ``equiv`` with the patched RTL
+     - PASS, 10,920 registers
+     - PASS, 10,921 registers, the spare flop paired with the new one
+   * - ``make check-spares`` with the change list
+     - PASS, revision field 00000010
+     - PASS, 2 spares in use, bit 7 driven from logic
+   * - setup at SS, 1.5 and 1.6 GHz; hold at FF
+     - +43.9, +11.1 ps; +6.5 ps
+     - +43.6, +11.1 ps; +6.5 ps
+   * - the new path
+     - none
+     - spare flop's ``D``: setup +551.7 and +412.4 ps, hold +37.7 ps at FF; the register that takes ``ID[15]``: setup +93.0 and +51.3 ps, on its path from the request word
+   * - sign-off at 1.5 GHz and at 1.6 GHz
+     - 17 and 9 checks passed
+     - 17 and 9 checks passed
+
+Both changes met timing at both grades on the recovered base: the paths
+through their spares and the register that takes ``ID[15]`` keep more than the
+recovery's 31.25 ps at 625 ps. ``make metal-bad`` stopped the stage on both
+bad inputs again: the resize list at its second line (``'resize' refused: a
+metal-only change may not move, resize, add or remove a cell, only break and
+make connections``), and the base with one cell moved at the fingerprint
+(``row y 2.16 um differs (483 instances, the base 483)``). The sign-off reports
+are in ``signoff/metal13_*.txt``.
 
 What is not checked
 ===================

@@ -243,6 +243,86 @@ the router's violations, and area is the placed standard-cell area.
      - n/a
      - 0
      - 9,259
+   * - h1
+     - GDS on release 1.2's netlist, chains by branch and hold delay cells; sign-off slack and power at 1.6 GHz, PASS
+     - +13.8 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - 0
+     - 0
+     - not kept
+   * - f13b
+     - GDS with the local gates; check-clock FAIL (pair bound 60.9 ps)
+     - +10.2
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - not kept
+   * - f13c
+     - GDS, local gates copied to their clusters; check-clock FAIL (63.9 ps)
+     - +6.4
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - not kept
+   * - f13d
+     - GDS, as f13c with the tree in SLVT; check-clock PASS (53.1 ps)
+     - +9.1
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - not kept
+   * - r13a
+     - GDS with area-covering spares; sign-off 1.5 GHz PASS but the record, all project checks PASS, power goal missed by 0.04 mW
+     - +43.4, +11.0 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0
+     - 8,712
+   * - r13-base
+     - GDS with power recovery; sign-off, both grades, PASS (recorded)
+     - +44.0, +11.1 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0
+     - 8,691
+   * - release13
+     - ``make signoff``, both grades, PASS
+     - +44.0, +11.1
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 8,691
+   * - release13
+     - sign-off ``--release``, both grades, PASS
+     - +44.0, +11.1
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 8,691
+   * - metal13-revision
+     - metal-only build on release 1.3, sign-off 1.5 GHz (17 checks) and 1.6 GHz (9), PASS
+     - +43.9, +11.1 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - n/a
+     - 0
+     - 8,691
+   * - metal13-spare
+     - metal-only build on release 1.3, sign-off 1.5 GHz (17 checks) and 1.6 GHz (9), PASS
+     - +43.6, +11.1 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - n/a
+     - 0
+     - 8,691
 
 Records
 =======
@@ -265,3 +345,7 @@ Records
   grades, against release 1.1, with its worst paths and the seeded DRC runs.
 - ``eco_metal.rst``: the metal-only ECO stage, its two test changes and the
   bad inputs it stops on.
+- ``power_breakdown.rst``: release 1.2's standard-cell power by class, unit
+  and hold-buffer endpoint, before any change of release 1.3.
+- ``release13.rst``: release 1.3's base with local clock gates, hold repair at
+  its cause, power recovery and spares that cover area, against release 1.2.
