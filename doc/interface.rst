@@ -294,8 +294,8 @@ Credits
   one instance alone leaves the row's credits wrong until the next row reset.
 
 A source that honours its credits never fills a queue. A descriptor that meets
-a full queue (eight entries) is dropped and counted in ``DESC_DROPS``, and is
-still forwarded east.
+a full queue (eight entries) is dropped, counted in ``DESC_DROPS`` and flagged
+in ``DESC_DROPPED``, and is still forwarded east.
 
 Fill port
 =========
@@ -311,7 +311,8 @@ takes 512 beats, in any order, and the last one carries ``fill_last``.
   tile full, and ``fill_ready[t]`` is low from the second edge after that beat
   is sampled.
 - A beat into a full tile is dropped, with or without ``fill_last``. Nothing
-  is written, the tile stays full, and ``FILL_DROPS`` counts the beat.
+  is written, the tile stays full, ``FILL_DROPS`` counts the beat and
+  ``FILL_DROPPED`` is set.
 - A tile becomes free again once the last token whose descriptor names it
   with ``desc_in_last`` has read it, and ``fill_ready[t]`` rises.
 - A beat sampled at or after the first edge at which ``fill_ready[t]`` is
@@ -359,7 +360,7 @@ access has no fixed latency.
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x434D0104``
+     - ``0x434D0204``
      - bits ``[31:16]`` ``0x434D``, bits ``[15:8]`` metal revision, bits
        ``[7:0]`` ``LANES``
    * - ``0x004``
@@ -373,13 +374,15 @@ access has no fixed latency.
      - none
      - bit 0 ``fill_ready[0]``, bit 1 ``fill_ready[1]``, bits ``[7:4]``
        queue occupancy (0 to 8), bit 8 credit hold-off active, bit 9 busy (a
-       token issuing or a word in the read path or lanes)
+       token issuing or a word in the read path or lanes), bit 10
+       ``FILL_DROPPED``, bit 11 ``DESC_DROPPED``. Bits ``[31:12]`` read 0
    * - ``0x00C``
      - ``CLEAR``
      - WO, reads 0
      - none
      - writing 1 to bit ``n`` clears counter ``n`` (0 ``REPLAYS``,
-       1 ``TOKENS``, 2 ``FILL_DROPS``, 3 ``DESC_DROPS``)
+       1 ``TOKENS``, 2 ``FILL_DROPS``, 3 ``DESC_DROPS``). Bits 2 and 3 also
+       clear ``FILL_DROPPED`` and ``DESC_DROPPED``
    * - ``0x010``
      - ``REPLAYS``
      - RO
@@ -401,13 +404,22 @@ access has no fixed latency.
      - 0
      - descriptors that met a full queue
 
-``ID`` is 0x434D0104 at four lanes and 0x434D0102 at two. The metal
-revision is 0x01 in releases 1.0 to 1.2, and a full-mask release returns to
-0x01 unless the specification gives another value. A metal-only release,
+``ID`` is 0x434D0204 at four lanes and 0x434D0202 at two. The metal
+revision is 0x01 in releases 1.0 to 1.3 and 0x02 in release 1.4, a metal-only
+release on the layout of release 1.3. A full-mask release returns to 0x01
+unless the specification gives another value. A metal-only release,
 which changes only the metal layers of a released layout, sets the next value
 on that layout (0x02 first), so the field tells such a release apart from its
 base on silicon (Prairie-CMB specification, section Spare cells and
 metal-only ECO).
+
+``FILL_DROPPED`` and ``DESC_DROPPED`` are sticky flags beside the drop
+counters. A flag is set by every drop that its counter sees (a fill beat into
+a full tile, a descriptor at a full queue), in the cycle the counter would
+count it, and also while ``COUNT_EN`` is 0. It is cleared by writing 1 to its
+bit of ``CLEAR``, which clears the counter as well, and by the core reset. A
+read never clears it, and neither does a ``CLEAR`` of another bit or one
+without the strobe of byte 0.
 
 Counters are 32 bits wide and wrap. Any other offset reads 0, ignores writes
 and answers OKAY. A write to a read-only register is ignored and answered OKAY.
@@ -428,9 +440,11 @@ reset.
   and ``desc_out_valid``, ``desc_credit_out``, ``fill_ready`` and
   ``out_valid`` are low at the latest from the second ``clk`` edge after
   ``rst_n`` falls.
-  Every register returns to its reset value.
+  Every register returns to its reset value, and both drop flags are
+  cleared.
 - While the AXI4-Lite reset lasts, the ready and valid outputs of the slave are
-  low. The core keeps running and its registers keep their values.
+  low. The core keeps running and its registers keep their values, the drop
+  flags included.
 - Either reset drops an access in flight on both sides of the clock crossing.
   A write in flight either took effect before the reset reached the core or
   never does, and it never takes effect after the reset.
@@ -451,17 +465,20 @@ Where requests meet
    * - requests
      - outcome
    * - fill beat into a full tile
-     - dropped and counted, tile stays full
+     - dropped, counted and flagged, tile stays full
    * - fill beat with ``fill_last`` into a full tile
-     - dropped and counted, tile stays full
+     - dropped, counted and flagged, tile stays full
    * - fill beat in the cycle a tile frees
-     - order free, written or dropped and counted
+     - order free, written, or dropped, counted and flagged in
+       ``FILL_DROPPED``
    * - fill of one tile while the other is read
      - both proceed, each bank pair writes one SRAM and reads the other
    * - descriptor with the queue full
-     - dropped, counted in ``DESC_DROPS``, forwarded east
+     - dropped, counted in ``DESC_DROPS``, flagged in ``DESC_DROPPED``,
+       forwarded east
    * - descriptor with the queue full in the cycle an entry frees
-     - order free, queued or dropped and counted
+     - order free, queued, or dropped, counted and flagged in
+       ``DESC_DROPPED``
    * - descriptor naming a free tile
      - waits at the head of the queue, with every descriptor behind it, until
        the tile is full, then issues from the following cycle
@@ -477,6 +494,11 @@ Where requests meet
      - the read goes first, the write waits for both channels
    * - counter event and ``CLEAR`` of it in one cycle
      - the clear wins, the counter reads 0 after
+   * - drop and ``CLEAR`` of its flag in one cycle
+     - the drop wins for the flag, which stays set, while the counter reads 0
+       after
+   * - read of ``STATUS`` with a drop flag set
+     - the flag stays set
    * - counter event and a write of ``COUNT_EN``
      - order free, the write's cycle in ``clk`` is not visible at the slave
    * - access during either reset or just after
