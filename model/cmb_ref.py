@@ -236,6 +236,86 @@ def tile_beats(tile, rows128):
     return beats
 
 
+# REGISTERS
+
+REG_ID = 0x000
+REG_CTRL = 0x004
+REG_STATUS = 0x008
+REG_CLEAR = 0x00C
+REG_REPLAYS = 0x010
+REG_TOKENS = 0x014
+REG_FILL_DROPS = 0x018
+REG_DESC_DROPS = 0x01C
+COUNTER_OFFSETS = (REG_REPLAYS, REG_TOKENS, REG_FILL_DROPS, REG_DESC_DROPS)
+REVISION = 0x02
+
+
+class Registers:
+    # One clk cycle per step. Events are the ones the block registered in the cycle before,
+    # and a write takes effect in the step that carries it.
+    def __init__(self, lanes=4, revision=REVISION):
+        self.lanes = lanes
+        self.revision = revision
+        self.reset()
+
+    def reset(self):
+        self.count_enable = 1
+        self.counters = [0, 0, 0, 0]
+        self.fill_dropped = 0
+        self.desc_dropped = 0
+
+    def ident(self):
+        return 0x434D0000 | (self.revision << 8) | self.lanes
+
+    def status(self, fill_ready=(1, 1), queue=0, holdoff=0, busy=0):
+        return (fill_ready[0] | (fill_ready[1] << 1) | (queue << 4) | (holdoff << 8) | (busy << 9)
+                | (self.fill_dropped << 10) | (self.desc_dropped << 11))
+
+    def read(self, address, **status):
+        word = (address >> 2) & 0x3FF
+        if word == REG_ID >> 2:
+            return self.ident()
+        if word == REG_CTRL >> 2:
+            return self.count_enable
+        if word == REG_STATUS >> 2:
+            return self.status(**status)
+        for index, offset in enumerate(COUNTER_OFFSETS):
+            if word == offset >> 2:
+                return self.counters[index]
+        return 0
+
+    def step(self, replays=0, token=0, fill_drop=0, desc_drop=0, write=None):
+        clear = 0
+        ctrl = None
+        if write is not None:
+            address, data, strobe = write
+            word = (address >> 2) & 0x3FF
+            if strobe & 1 and word == REG_CLEAR >> 2:
+                clear = data & 0xF
+            if strobe & 1 and word == REG_CTRL >> 2:
+                ctrl = data & 1
+
+        events = (replays, token, fill_drop, desc_drop)
+        for index, amount in enumerate(events):
+            if clear >> index & 1:
+                self.counters[index] = 0
+            elif self.count_enable:
+                self.counters[index] = (self.counters[index] + amount) & 0xFFFFFFFF
+
+        # the drop wins over its own clear for the flag, and COUNT_EN does not gate it
+        if fill_drop:
+            self.fill_dropped = 1
+        elif clear >> 2 & 1:
+            self.fill_dropped = 0
+        if desc_drop:
+            self.desc_dropped = 1
+        elif clear >> 3 & 1:
+            self.desc_dropped = 0
+
+        if ctrl is not None:
+            self.count_enable = ctrl
+
+
 # INSTANCE TRANSACTION MODEL
 
 class Instance:
@@ -251,11 +331,15 @@ class Instance:
         self.pending = deque()
         self.results = []
         self.tokens = []
-        self.fill_drops = 0
+        self.registers = Registers(self.lanes)
+
+    @property
+    def fill_drops(self):
+        return self.registers.counters[2]
 
     def fill(self, beat):
         if self.full[beat.tile]:
-            self.fill_drops += 1
+            self.registers.step(fill_drop=1)
             return
         for j in range(4):
             self.memory[beat.tile][2 * j + beat.odd][beat.addresses[j]] = beat.words[j]
@@ -286,6 +370,7 @@ class Instance:
             words.append(combine_word(slots, weights))
         if d.last:
             self.full[d.tile] = False
+        self.registers.step(token=1)
         self.tokens.append(words)
         self.results.extend(token_beats(words, self.lanes))
 

@@ -4,8 +4,9 @@ import numpy as np
 import pytest
 
 from cmb_ref import (
-    BF16_NAN, FP32_NAN, Descriptor, FillBeat, Instance, ReplayScheduler, Token,
-    addr_of, bank_of, bf16_to_fp32, combine, combine_word, fp32_add, fp32_mul,
+    BF16_NAN, FP32_NAN, REG_CLEAR, REG_CTRL, REG_DESC_DROPS, REG_FILL_DROPS, REG_ID,
+    REG_STATUS, REG_TOKENS, Descriptor, FillBeat, Instance, Registers, ReplayScheduler,
+    Token, addr_of, bank_of, bf16_to_fp32, combine, combine_word, fp32_add, fp32_mul,
     fp32_to_bf16, tile_beats, weight_active,
 )
 
@@ -254,6 +255,16 @@ def test_instance_tile_ownership():
     assert instance.read_word(0, 1, 0) == 0
 
 
+def test_instance_drop_sets_flag():
+    instance = Instance(4)
+    instance.full[0] = True
+    instance.fill(FillBeat(0, 0, 0, [0] * 4, [0] * 4))
+    assert instance.fill_drops == 1
+    assert instance.registers.read(REG_STATUS) >> 10 & 3 == 1
+    instance.reset()
+    assert instance.registers.read(REG_STATUS) >> 10 & 3 == 0
+
+
 def test_all_inactive_token_emits_zeros():
     instance = Instance(4)
     instance.full[0] = True
@@ -319,3 +330,74 @@ def test_stream_rates_and_wait_bound():
         releases = [edge for token in tokens for edge in token.releases]
         gaps = {b - a for a, b in zip(releases, releases[1:])}
         assert min(gaps) == spacing
+
+
+# REGISTERS
+
+def flags(registers):
+    return registers.read(REG_STATUS) >> 10 & 3
+
+
+def test_register_identity():
+    assert Registers(4).read(REG_ID) == 0x434D0204
+    assert Registers(2).read(REG_ID | 3) == 0x434D0202
+    assert Registers(4, revision=1).read(REG_ID) == 0x434D0104
+    assert Registers(4).read(REG_STATUS) == 0x003
+    assert Registers(4).read(REG_CLEAR) == 0
+
+
+@pytest.mark.parametrize("count_enable", [0, 1])
+def test_drop_flags_set_whatever_count_enable(count_enable):
+    registers = Registers(4)
+    registers.step(write=(REG_CTRL, count_enable, 1))
+    registers.step(fill_drop=1)
+    assert flags(registers) == 1
+    assert registers.read(REG_FILL_DROPS) == count_enable
+    registers.step(desc_drop=1)
+    assert flags(registers) == 3
+    assert registers.read(REG_DESC_DROPS) == count_enable
+    assert registers.read(REG_STATUS) >> 12 == 0
+
+
+def test_drop_flags_cleared_only_by_their_clear_bits():
+    registers = Registers(4)
+    registers.step(fill_drop=1, desc_drop=1)
+    for _ in range(3):
+        registers.read(REG_STATUS)
+        registers.step()
+    assert flags(registers) == 3
+    registers.step(write=(REG_CLEAR, 0xF, 0))
+    registers.step(write=(REG_CLEAR, 0xF00, 1))
+    registers.step(write=(REG_CLEAR, 0x3, 1))
+    registers.step(write=(REG_STATUS, 0, 1))
+    assert flags(registers) == 3
+    registers.step(write=(REG_CLEAR, 0x8, 1))
+    assert flags(registers) == 1
+    registers.step(write=(REG_CLEAR, 0x4, 1))
+    assert flags(registers) == 0
+
+
+def test_drop_in_the_cycle_of_its_clear():
+    # the sweep that the bench runs: drop before, with and after the clear
+    outcomes = []
+    for offset in (-2, -1, 0, 1, 2):
+        registers = Registers(4)
+        for cycle in range(-3, 4):
+            write = (REG_CLEAR, 0x4, 1) if cycle == 0 else None
+            registers.step(fill_drop=int(cycle == offset), write=write)
+        outcomes.append((flags(registers) & 1, registers.read(REG_FILL_DROPS)))
+    assert outcomes == [(0, 0), (0, 0), (1, 0), (1, 1), (1, 1)]
+
+    registers = Registers(4)
+    registers.step(desc_drop=1, write=(REG_CLEAR, 0x8, 1))
+    assert flags(registers) == 2
+    assert registers.read(REG_DESC_DROPS) == 0
+
+
+def test_core_reset_clears_flags_and_counters():
+    registers = Registers(4)
+    registers.step(token=1, fill_drop=1, desc_drop=1, write=(REG_CTRL, 0, 1))
+    registers.reset()
+    assert flags(registers) == 0
+    assert registers.read(REG_CTRL) == 1
+    assert [registers.read(offset) for offset in (REG_TOKENS, REG_FILL_DROPS, REG_DESC_DROPS)] == [0, 0, 0]
