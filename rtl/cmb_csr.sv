@@ -129,6 +129,22 @@ module cmb_csr #(
     end
   end
 
+  // DROP FLAGS
+  logic fill_dropped;
+  logic desc_dropped;
+
+  always_ff @(posedge clk) begin
+    if (rst) fill_dropped <= 1'b0;
+    else if (fill_drop_q) fill_dropped <= 1'b1;
+    else if (clear[2]) fill_dropped <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) desc_dropped <= 1'b0;
+    else if (desc_drop_q) desc_dropped <= 1'b1;
+    else if (clear[3]) desc_dropped <= 1'b0;
+  end
+
   // STATUS
   logic [1:0]  fill_ready_q;
   logic [3:0]  queue_count_q;
@@ -143,7 +159,7 @@ module cmb_csr #(
     busy_q <= busy;
   end
 
-  assign status = {22'd0, busy_q, credit_holdoff_q, queue_count_q, 2'd0, fill_ready_q};
+  assign status = {20'd0, desc_dropped, fill_dropped, busy_q, credit_holdoff_q, queue_count_q, 2'd0, fill_ready_q};
 
   // READ
 

@@ -478,7 +478,9 @@ module prairie_cmb #(
   // REGISTERS
   logic [7:0] revision;
 
-  cmb_revision u_revision (
+  cmb_revision #(
+    .REVISION(8'h02)
+  ) u_revision (
     .revision(revision)
   );
 
