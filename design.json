@@ -50,7 +50,8 @@
       "+test=idle",
       "+test=axil",
       "+test=resets",
-      "+test=minreset"
+      "+test=minreset",
+      "+test=flags"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,7 +7,7 @@ localparam int MAX_BEATS = 8192;
 localparam int MAX_TOKENS = 512;
 localparam int MAX_SENDS = 4096;
 localparam int MAX_ACCESSES = 4096;
-localparam logic [31:0] ID_VALUE = 32'h434D_0100 + LANES;
+localparam logic [31:0] ID_VALUE = 32'h434D_0200 + LANES;
 
 localparam logic [11:0] REG_ID = 12'h000;
 localparam logic [11:0] REG_CTRL = 12'h004;
@@ -254,6 +254,13 @@ int tile_last_pending [2];
 int tile_last_accept [2];
 int tile_drain_min [2];
 int tile_full_edge [2];
+int tile_free_edge [2];
+
+// sample edges of the last fill beat and descriptor, and the beat allowed to meet a tile's release
+int fill_sample_edge = -1;
+int desc_sample_edge = -1;
+logic meeting_allowed = 1'b0;
+int meeting_edge = -1;
 
 initial begin
   for (int t = 0; t < 2; t++) begin
@@ -262,6 +269,7 @@ initial begin
     tile_last_accept[t] = 0;
     tile_drain_min[t] = 0;
     tile_full_edge[t] = 0;
+    tile_free_edge[t] = 0;
     fill_last_edge[t] = 0;
   end
   for (int k = 0; k < MAX_SENDS; k++) begin
@@ -447,6 +455,10 @@ always @(posedge clk) begin : core_side
   sampled_valid = fill_valid;
   sampled_last = fill_last;
   sampled_tile = fill_tile;
+  if (sampled_valid === 1'b1)
+    fill_sample_edge = int'(edge_count);
+  if (desc_in_valid === 1'b1)
+    desc_sample_edge = int'(edge_count);
   if (checks_on && !scramble && core_high_edges > 0) begin
     for (int t = 0; t < 2; t++) begin
       case (tile_state[t])
@@ -477,12 +489,17 @@ always @(posedge clk) begin : core_side
           end
         end
         TILE_DRAIN: begin
-          if (sampled_valid && sampled_tile == t)
-            fail($sformatf("bench fault: fill beat into tile %0d while it drains", t));
+          if (sampled_valid && sampled_tile == t) begin
+            if (meeting_allowed)
+              meeting_edge = int'(edge_count);
+            else
+              fail($sformatf("bench fault: fill beat into tile %0d while it drains", t));
+          end
           if (fill_ready[t] === 1'b1) begin
             if (int'(edge_count) < tile_drain_min[t])
               fail($sformatf("fill_ready[%0d] rose before the tile's last token could issue", t));
             tile_state[t] = TILE_FREE;
+            tile_free_edge[t] = int'(edge_count);
           end
         end
         default: ;
@@ -1632,6 +1649,9 @@ task automatic test_axil();
     fail($sformatf("FILL_DROPS %0d after a CLEAR amid %0d drops, expected %0d to %0d", data,
                    fill_drops_expected - drops_before, fill_drops_expected - drops_end - 4,
                    fill_drops_expected - drops_start + 4));
+  read_value(REG_STATUS, data);
+  if (data[11:10] !== 2'b01)
+    fail($sformatf("STATUS %h after drops that followed a CLEAR of FILL_DROPS", data));
 
   // CLEAR while tokens complete: the count restarts from the clear
   first_send = send_count;
@@ -1719,7 +1739,7 @@ task automatic test_axil();
     push_desc(image_first[0] + k, 0, 1);
   wait_sent();
   cycles(6);
-  expect_read(REG_STATUS, 32'h032, "STATUS with three descriptors waiting for tile 1");
+  expect_read(REG_STATUS, 32'h432, "STATUS with three descriptors waiting for tile 1");
   push_fill(0, 1, 0);
   busy_seen = 0;
   while (expect_queue.size() > 0) begin
@@ -1732,7 +1752,7 @@ task automatic test_axil();
   push_desc(image_first[0] + 15);
   wait_idle();
   cycles(4);
-  expect_read(REG_STATUS, 32'h001, "STATUS with tile 1 still full");
+  expect_read(REG_STATUS, 32'h401, "STATUS with tile 1 still full");
   summary = $sformatf("%0d accesses, %0d tokens", access_count, tokens_done);
 endtask
 
@@ -1822,7 +1842,7 @@ task automatic test_resets();
   check_counters(0, 0, 0, "after the core reset");
   expect_read(REG_REPLAYS, 0, "REPLAYS after the core reset");
   read_value(REG_STATUS, data);
-  if (data[7:0] !== 8'h03 || data[9] !== 1'b0)
+  if (data[7:0] !== 8'h03 || data[31:9] !== '0)
     fail($sformatf("STATUS %h after the core reset", data));
   if (words_checked == 0)
     fail("no output before the core reset");
@@ -1896,7 +1916,7 @@ task automatic check_clean(string what);
   expect_read(REG_CTRL, 1, {what, " CTRL"});
   check_counters(0, 0, 0, what);
   read_value(REG_STATUS, data);
-  if (data[7:0] !== 8'h03 || data[9] !== 1'b0)
+  if (data[7:0] !== 8'h03 || data[31:9] !== '0)
     fail($sformatf("%s: STATUS %h", what, data));
 endtask
 
@@ -2045,6 +2065,329 @@ task automatic test_minreset();
   summary = $sformatf("%0d resets across an access of %0d cycles", sweeps, length - 2);
 endtask
 
+// DROP FLAGS
+task automatic expect_flags(logic [1:0] value, string what);
+  logic [31:0] status;
+  read_value(REG_STATUS, status);
+  if (status[11:10] !== value || status[31:12] !== '0)
+    fail($sformatf("%s: STATUS %h, expected DESC_DROPPED %b and FILL_DROPPED %b", what, status, value[1], value[0]));
+endtask
+
+task automatic push_free_desc(int token, int tile, logic expect_drop, int gap = 0);
+  desc_job_t job;
+  job = desc_job(token, gap);
+  job.tile = tile;
+  job.ignore_credit = 1'b1;
+  job.expect_drop = expect_drop;
+  desc_jobs.push_back(job);
+endtask
+
+// One beat into tile 0, which is full, and one descriptor at the queue, which holds eight for tile 1.
+task automatic fill_drop();
+  push_junk(0, 1, 1'b0);
+  wait_fill_idle();
+  cycles(4);
+endtask
+
+task automatic desc_drop();
+  push_free_desc(image_first[0] + 1, 0, 1'b1);
+  wait_sent();
+  cycles(4);
+endtask
+
+task automatic fill_queue();
+  for (int k = 0; k < 7; k++)
+    push_free_desc(image_first[1] + k, 1, 1'b0);
+  push_free_desc(image_first[1] + 31, 1, 1'b0);
+  wait_sent();
+  cycles(4);
+endtask
+
+// First access after a reset: STATUS until the core answers, SLVERR allowed before that.
+task automatic first_status(logic [1:0] value, string what);
+  int id;
+  int tries;
+  logic [31:0] status;
+  tries = 0;
+  do begin
+    axi_start(ACCESS_READ, REG_STATUS, 0, 0, 0, 0, 0, id);
+    axi_wait(id);
+    tries++;
+  end while (access_rresp[id] === SLVERR && !access_aborted[id] && tries < 60);
+  status = access_rdata[id];
+  if (access_aborted[id] || access_rresp[id] !== OKAY)
+    fail($sformatf("%s: first read of STATUS answered %b after %0d tries", what, access_rresp[id], tries));
+  else if (status[11:10] !== value || status[31:12] !== '0 || status[3:2] !== '0)
+    fail($sformatf("%s: first read of STATUS gave %h, expected DESC_DROPPED %b and FILL_DROPPED %b", what, status,
+                   value[1], value[0]));
+endtask
+
+// Drops at clk edge ref + offset against a CLEAR of the flag whose access starts at the aclk edge just before ref.
+// The access starts only where a clk edge follows the aclk edge by 60 to 600 ps, because the two clocks drift by
+// 1 ps a cycle and a crossing that meets a clk edge would move the clear by a cycle between tries.
+task automatic sweep_clear(int flag, int first, int last, string what);
+  int id;
+  int ref_edge;
+  int state;
+  int seen;
+  int early;
+  int dropped_edge;
+  realtime start;
+  realtime phase;
+  logic [31:0] status;
+  logic [31:0] count;
+  string outcomes;
+  state = 0;
+  seen = 0;
+  early = 0;
+  outcomes = "";
+  for (int offset = first; offset <= last; offset++) begin
+    do begin
+      @(posedge s_axi_aclk);
+      start = $realtime;
+      @(posedge clk);
+      phase = $realtime - start;
+    end while (phase < 0.06 || phase > 0.6);
+    @(negedge s_axi_aclk);
+    axi_start(ACCESS_WRITE, REG_CLEAR, 32'(1 << (2 + flag)), 4'hF, 0, 0, 0, id);
+    @(posedge s_axi_aclk);
+    @(posedge clk);
+    ref_edge = int'(edge_count);
+    cycles(offset - 1);
+    if (flag == 0)
+      push_junk(0, 1, 1'b0);
+    else
+      push_free_desc(image_first[0] + 1, 0, 1'b1);
+    axi_wait(id);
+    cycles(8);
+    dropped_edge = flag == 0 ? fill_sample_edge : desc_sample_edge;
+    if (dropped_edge - ref_edge != offset)
+      fail($sformatf("bench fault: %s drop at offset %0d, meant for %0d", what, dropped_edge - ref_edge, offset));
+    read_value(REG_STATUS, status);
+    read_value(flag == 0 ? REG_FILL_DROPS : REG_DESC_DROPS, count);
+    outcomes = {outcomes, $sformatf(" %0d:%b%0d", offset, status[10 + flag], count)};
+    if (status[10 + flag] === 1'b0 && count == 0 && state == 0) begin
+      early++;
+    end else if (status[10 + flag] === 1'b1 && count == 0 && state == 0) begin
+      state = 1;
+      seen++;
+    end else if (status[10 + flag] === 1'b1 && count == 1 && state >= 1) begin
+      state = 2;
+    end else begin
+      fail($sformatf("%s: drop at offset %0d against its CLEAR gave flag %b and counter %0d after state %0d", what,
+                     offset, status[10 + flag], count, state));
+    end
+  end
+  $display("FLAGS %s (offset:flag counter)%s", what, outcomes);
+  if (early == 0 || seen != 1 || state != 2)
+    fail($sformatf("%s: %0d drops before the CLEAR, %0d in its cycle, last state %0d", what, early, seen, state));
+endtask
+
+// Descriptor at the full queue at offset edges from the fill_last beat of tile 1, whose eight waiting tokens
+// then issue. The outcome can be either at the cycle the first entry frees, but the flag must follow the counter.
+task automatic sweep_queue_release(int first, int last, output string result);
+  int beats;
+  int gap;
+  int send;
+  int last_dropped;
+  int first_queued;
+  logic [31:0] status;
+  logic [31:0] count;
+  last_dropped = first - 1;
+  first_queued = last + 1;
+  for (int offset = first; offset <= last; offset++) begin
+    fill_queue();
+    expect_write(REG_CLEAR, 32'h8, 4'hF, "CLEAR DESC_DROPS before a release");
+    push_fill(1, 1, 0);
+    while (!(fill_busy && fill_beat >= 500))
+      cycles(1);
+    beats = fill_beat;
+    gap = offset + 511 - beats;
+    send = send_count;
+    push_free_desc(image_first[0] + 2, 0, 1'b1, gap);
+    wait_sent();
+    cycles(2);
+    if (desc_sample_edge - fill_last_edge[1] != offset)
+      fail($sformatf("bench fault: descriptor %0d edges after fill_last, meant for %0d",
+                     desc_sample_edge - fill_last_edge[1], offset));
+    read_value(REG_STATUS, status);
+    read_value(REG_DESC_DROPS, count);
+    if (status[11] === 1'b1 && count == 1) begin
+      last_dropped = offset;
+      if (first_queued <= last)
+        fail($sformatf("descriptor dropped at offset %0d after one queued at %0d", offset, first_queued));
+    end else if (status[11] === 1'b0 && count == 0) begin
+      expect_queue.push_back(send);
+      if (first_queued > last)
+        first_queued = offset;
+    end else begin
+      fail($sformatf("descriptor at the queue's release, offset %0d: DESC_DROPPED %b with DESC_DROPS %0d", offset,
+                     status[11], count));
+    end
+    wait_tokens();
+    cycles(4);
+  end
+  if (last_dropped < first || first_queued > last || first_queued != last_dropped + 1)
+    fail($sformatf("queue release: dropped up to offset %0d, queued from %0d", last_dropped, first_queued));
+  result = $sformatf("descriptor dropped up to %0d edges after fill_last, queued from %0d", last_dropped, first_queued);
+endtask
+
+// Fill beat in the cycle before fill_ready[0] is sampled high, timed from a first release of tile 0.
+task automatic fill_release_meeting(output string result);
+  int send;
+  int delay;
+  int tries;
+  logic [31:0] status;
+  logic [31:0] count;
+  fill_job_t job;
+  send = send_count;
+  push_free_desc(image_first[0] + 31, 0, 1'b0);
+  wait_tokens();
+  cycles(20);
+  delay = tile_free_edge[0] - accept_edge[send] - 1;
+  tries = 0;
+  result = "";
+  do begin
+    push_fill(0, 0, 0);
+    wait_fill_idle();
+    cycles(8);
+    expect_write(REG_CLEAR, 32'h4, 4'hF, "CLEAR FILL_DROPS before a release");
+    cycles(2);
+    meeting_allowed = 1'b1;
+    meeting_edge = -1;
+    job = fill_job(0, 0, delay);
+    job.wait_ready = 1'b0;
+    job.junk = 1;
+    send = send_count;
+    push_free_desc(image_first[0] + 31, 0, 1'b0);
+    fill_jobs.push_back(job);
+    wait_tokens();
+    wait_fill_idle();
+    cycles(20);
+    meeting_allowed = 1'b0;
+    read_value(REG_STATUS, status);
+    read_value(REG_FILL_DROPS, count);
+    if (status[10] !== (count == 1) || count > 1)
+      fail($sformatf("fill beat at a tile's release: FILL_DROPPED %b with FILL_DROPS %0d", status[10], count));
+    tries++;
+    if (meeting_edge == tile_free_edge[0] - 1) begin
+      result = count == 1 ? "fill beat at the release dropped" : "fill beat at the release written";
+    end else begin
+      $display("FLAGS fill beat %0d edges from the release, retimed", fill_sample_edge - tile_free_edge[0]);
+      delay -= fill_sample_edge - tile_free_edge[0] + 1;
+    end
+  end while (result == "" && tries < 4);
+  if (result == "")
+    fail("no fill beat met the release of tile 0");
+endtask
+
+task automatic test_flags();
+  int done;
+  string queue_result;
+  string fill_result;
+  load_cases("resets");
+  bring_up();
+  push_fill(0, 0, 0);
+  wait_fill_idle();
+  cycles(4);
+  fill_queue();
+  expect_read(REG_STATUS, 32'h082, "STATUS with tile 0 full and eight descriptors waiting for tile 1");
+
+  // set with COUNT_EN off
+  expect_write(REG_CTRL, 0, 4'hF, "COUNT_EN off");
+  counting = 1'b0;
+  fill_drop();
+  expect_flags(2'b01, "fill drop with COUNT_EN off");
+  desc_drop();
+  expect_flags(2'b11, "descriptor drop with COUNT_EN off");
+  check_counters(0, 0, 0, "drops with COUNT_EN off");
+  expect_write(REG_CTRL, 1, 4'hF, "COUNT_EN on");
+  counting = 1'b1;
+
+  // kept by reads and by other writes
+  expect_flags(2'b11, "second read");
+  expect_write(REG_CLEAR, 32'hC, 4'hE, "CLEAR without the byte 0 strobe");
+  expect_flags(2'b11, "after CLEAR without the byte 0 strobe");
+  expect_write(REG_CLEAR, 32'hFFFF_FFF3, 4'hF, "CLEAR of every other bit");
+  expect_flags(2'b11, "after CLEAR of every other bit");
+  expect_write(REG_STATUS, 0, 4'hF, "write to STATUS");
+  expect_flags(2'b11, "after a write to STATUS");
+
+  // each cleared by its own bit
+  expect_write(REG_CLEAR, 32'h8, 4'hF, "CLEAR DESC_DROPS");
+  expect_flags(2'b01, "after CLEAR of DESC_DROPS");
+  expect_write(REG_CLEAR, 32'h4, 4'hF, "CLEAR FILL_DROPS");
+  expect_flags(2'b00, "after CLEAR of FILL_DROPS");
+
+  // set with COUNT_EN on
+  fill_drop();
+  expect_flags(2'b01, "fill drop with COUNT_EN on");
+  desc_drop();
+  expect_flags(2'b11, "descriptor drop with COUNT_EN on");
+  check_counters(0, 1, 1, "drops with COUNT_EN on");
+  expect_write(REG_CLEAR, 32'h7, 4'hF, "CLEAR of bits 2 to 0");
+  expect_flags(2'b10, "after CLEAR of bits 2 to 0");
+  check_counters(0, 0, 1, "after CLEAR of bits 2 to 0");
+  expect_write(REG_CLEAR, 32'hB, 4'hF, "CLEAR of bits 3, 1 and 0");
+  expect_flags(2'b00, "after CLEAR of bits 3, 1 and 0");
+
+  // a drop against its own CLEAR
+  sweep_clear(0, 2, 9, "FILL_DROPPED against its CLEAR");
+  sweep_clear(1, 2, 9, "DESC_DROPPED against its CLEAR");
+
+  // order-free meetings
+  push_fill(1, 1, 0);
+  wait_idle();
+  // the first entry frees later at two lanes
+  sweep_queue_release(LANES == 4 ? 14 : 18, LANES == 4 ? 21 : 25, queue_result);
+  fill_release_meeting(fill_result);
+  $display("FLAGS %s", queue_result);
+  $display("FLAGS %s", fill_result);
+
+  // core reset in mid-traffic clears both
+  push_fill(2, 0, 0);
+  wait_fill_idle();
+  cycles(4);
+  fill_drop();
+  fill_queue();
+  desc_drop();
+  expect_flags(2'b11, "before the core reset");
+  done = tokens_done;
+  push_fill(1, 1, 0);
+  while (tokens_done < done + 2)
+    cycles(1);
+  fork
+    row_reset(40);
+    begin
+      cycles(6);
+      push_ignored_traffic();
+    end
+  join
+  first_status(2'b00, "after the core reset");
+  expect_read(REG_CTRL, 1, "CTRL after the core reset");
+  check_counters(0, 0, 0, "after the core reset");
+  cycles(200);
+
+  // AXI reset alone keeps both
+  push_fill(2, 0, 0);
+  wait_fill_idle();
+  cycles(4);
+  fill_drop();
+  fill_queue();
+  desc_drop();
+  done = tokens_done;
+  push_fill(1, 1, 0);
+  while (tokens_done < done + 2)
+    cycles(1);
+  axi_reset(8);
+  first_status(2'b11, "after the AXI reset");
+  if (tokens_done == done + 8)
+    fail("traffic ended before the AXI reset");
+  wait_idle();
+  check_counters(tokens_done - done, 1, 1, "after the AXI reset");
+  summary = $sformatf("%0d tokens; %s; %s", tokens_done, queue_result, fill_result);
+endtask
+
 // RUN
 initial begin : run
   string test;
@@ -2072,6 +2415,7 @@ initial begin : run
     "axil": test_axil();
     "resets": test_resets();
     "minreset": test_minreset();
+    "flags": test_flags();
     default: fail({"unknown test ", test});
   endcase
   cycles(20);
