@@ -134,15 +134,23 @@ module cmb_csr #(
   logic desc_dropped;
 
   always_ff @(posedge clk) begin
-    if (rst) fill_dropped <= 1'b0;
-    else if (fill_drop_q) fill_dropped <= 1'b1;
-    else if (clear[2]) fill_dropped <= 1'b0;
+    if (rst) begin
+      fill_dropped <= 1'b0;
+    end else if (fill_drop_q) begin
+      fill_dropped <= 1'b1;
+    end else if (clear[2]) begin
+      fill_dropped <= 1'b0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) desc_dropped <= 1'b0;
-    else if (desc_drop_q) desc_dropped <= 1'b1;
-    else if (clear[3]) desc_dropped <= 1'b0;
+    if (rst) begin
+      desc_dropped <= 1'b0;
+    end else if (desc_drop_q) begin
+      desc_dropped <= 1'b1;
+    end else if (clear[3]) begin
+      desc_dropped <= 1'b0;
+    end
   end
 
   // STATUS
