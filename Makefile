@@ -26,7 +26,7 @@ include tools/checks_power.mk
 .PHONY: all test $(CI_STEPS) model formal survivors sim sim-lanes2 synth units equiv equiv-routed \
         eco-metal eco-metal-views metal-synth metal-case metal-tests metal-bad \
         floorplan pdn place cts grt route eco recover recover-bad finish gds views picture \
-        early signoff power-breakdown ir-trace checks check-floorplan check-spares check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
+        early signoff power-breakdown ir-trace checks check-floorplan check-chains check-spares check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
 
 all: gds
 
@@ -128,6 +128,10 @@ check-floorplan: place
 	$(CHECK_ENV) CHECK_DEF=$(FLOW_BUILD)/1_floorplan.def CHECK_STAGE=floorplan openroad -no_splash -exit scripts/check_floorplan.tcl
 	$(CHECK_ENV) CHECK_DEF=$(FLOW_BUILD)/3_place.def CHECK_STAGE=placed openroad -no_splash -exit scripts/check_floorplan.tcl
 
+# The chains of a routed layout (CHECK_LAYOUT), with the spare flops that a change list stitches: CHANGES=FILE
+check-chains:
+	$(CHECK_ENV) CHECK_STAGE=routed CHECK_CHANGES=$(CHANGES) openroad -no_splash -exit scripts/check_floorplan.tcl
+
 check-clock:
 	@failed=; \
 	for grade in $(GRADES); do \
@@ -169,7 +173,7 @@ check-spares:
 	$(CHECK_ENV) python3 scripts/check_spares.py $(CHECK_LAYOUT) flow/spare_units.txt flow/settings.tcl $(if $(CHANGES),--changes $(CHANGES))
 
 checks: gds
-	$(MAKE) check-floorplan check-scan check-xprop check-clock check-vt check-abutment check-power check-spares
+	$(MAKE) check-floorplan check-chains check-scan check-xprop check-clock check-vt check-abutment check-power check-spares
 
 # POWER BREAKDOWN
 # Splits each grade's sign-off power by class, unit and hold-buffer endpoint, on the sign-off run's

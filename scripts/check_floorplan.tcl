@@ -10,6 +10,12 @@ source flow/settings.tcl
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
+set stage $::env(CHECK_STAGE)
+if {$stage ni {floorplan placed routed}} {
+  puts "CHECK_STAGE must be floorplan, placed or routed, not '$stage'"
+  puts "CHECK FAIL"
+  exit 1
+}
 
 proc fail {message} {
   global failures
@@ -49,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts "utilization [format %.1f $utilization] % (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.0f $core_area] um2)"
-if {$::env(CHECK_STAGE) eq "floorplan"} {
+if {$stage eq "floorplan"} {
   if {abs($utilization - 63.0) > 1.5} {
     fail "starting utilization [format %.1f $utilization] %, specification 63 %"
   }
@@ -219,7 +225,18 @@ proc next_in_chain {net out_name} {
   return [list none {}]
 }
 
-if {$::env(CHECK_STAGE) ne "floorplan"} {
+# A metal-only change list may stitch spare flops into the chains (CHECK_CHANGES).
+set stitched {}
+if {[info exists ::env(CHECK_CHANGES)] && $::env(CHECK_CHANGES) ne ""} {
+  if {[catch {exec python3 scripts/scan_changes.py $::env(CHECK_CHANGES)} listed]} {
+    fail "change list: $listed"
+  } else {
+    set stitched [regexp -all -inline {\S+} $listed]
+    puts "change list $::env(CHECK_CHANGES) stitches [llength $stitched] spare flops: $stitched"
+  }
+}
+
+if {$stage ne "floorplan"} {
   set chained [dict create]
   set lengths {}
   for {set chain 0} {$chain < 17} {incr chain} {
@@ -249,16 +266,22 @@ if {$::env(CHECK_STAGE) ne "floorplan"} {
     }
     lappend lengths $length
   }
-  # Spare flops are the one exception: they stay off the chains until a metal fix uses one.
+  # Spare flops stay off the chains, except those that the change list stitches.
   set unchained 0
   set spares 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    set spare [string match spare_* [$inst getName]]
+    set name [$inst getName]
+    set spare [string match spare_* $name]
     if {[string match SDFH* $master_name] && $spare} {
-      incr spares
-      if {[dict exists $chained [$inst getName]]} {
-        fail "spare flop [$inst getName] is on chain [dict get $chained [$inst getName]]"
+      if {$name in $stitched} {
+        if {![dict exists $chained $name]} {
+          fail "the change list stitches $name, which is on no chain"
+        }
+      } elseif {[dict exists $chained $name]} {
+        fail "spare flop $name is on chain [dict get $chained $name], and no change list stitches it"
+      } else {
+        incr spares
       }
     } elseif {[string match SDFH* $master_name] && ![dict exists $chained [$inst getName]]} {
       incr unchained
@@ -269,6 +292,14 @@ if {$::env(CHECK_STAGE) ne "floorplan"} {
   }
   if {$unchained > 0} {
     fail "$unchained scan registers on no chain"
+  }
+  foreach name $stitched {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+      fail "the change list stitches $name, which is no spare flop of the layout"
+    } elseif {[dict exists $chained $name]} {
+      puts "spare flop $name stitched on chain [dict get $chained $name]"
+    }
   }
   puts "chain lengths: $lengths"
   puts "spare flops off the chains: $spares"
@@ -282,6 +313,7 @@ if {$::env(CHECK_STAGE) ne "floorplan"} {
 # ROUTING LAYERS
 set top_layer [[[ord::get_db_tech] findLayer M7] getRoutingLevel]
 set high 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -290,11 +322,10 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [odb::getShapes $wire] {
-    if {[$shape isVia]} {
-      continue
-    }
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_layer} {
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+        && [[$decoder getLayer] getRoutingLevel] > $top_layer} {
       incr high
       break
     }
