@@ -16,6 +16,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] seen [MAX_CYCLES];
   int cycles;
   int flops;
+  int stitched;
   int lengths [CHAINS];
   int failures;
 
@@ -80,6 +81,8 @@ module scan_shift_tb;
       cycles = 2048;
     if (!$value$plusargs("flops=%d", flops))
       flops = -1;
+    if (!$value$plusargs("stitched=%d", stitched))
+      stitched = 0;
     if (cycles > MAX_CYCLES)
       $fatal(1, "cycles=%0d is above %0d", cycles, MAX_CYCLES);
 
@@ -129,7 +132,7 @@ module scan_shift_tb;
         if (chain < CORE_CHAINS && lengths[chain] > longest)
           longest = lengths[chain];
       end
-      $display("scan flops in chains %0d, in netlist %0d", total, flops);
+      $display("scan flops in chains %0d, in netlist %0d with %0d stitched spare flops", total, flops, stitched);
       $display("clk chains from %0d to %0d flops", shortest, longest);
       if (failures == 0 && total != flops) begin
         $display("chain lengths add up to %0d, the netlist has %0d scan flops", total, flops);
