@@ -24,8 +24,9 @@ $(GATE_MODELS): $(KIT_CELL_MODELS) tools/checks_sim.mk
 SCAN_SIM = $(SIM) sim tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(SRAM_MODEL) -v $(GATE_MODELS) \
            -nospecify --timescale 1ns/1ps --top scan_shift_tb --seed $(CHECKS_SEED)
 
+# A metal-only build names its change list, whose stitched spare flops then count: CHANGES=FILE
 check-scan: $(GATE_MODELS) $(SRAM_MODEL)
-	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_LOG=$(CHECKS_DIR)/scan_shift.log SCAN_TIMEOUT=$(CHECKS_TIMEOUT) \
+	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHANGES=$(CHANGES) SCAN_LOG=$(CHECKS_DIR)/scan_shift.log SCAN_TIMEOUT=$(CHECKS_TIMEOUT) \
 	  SCAN_SIM="$(SCAN_SIM)" tools/scan_shift.sh
 
 # FOUR-STATE RUN
