@@ -55,6 +55,54 @@ Clocks
   to ``scan_out[16]`` on ``s_axi_aclk``. Each scan flop has only an inverted
   output, so a chain of odd length inverts its data.
 
+Scan chains
+===========
+
+Each ``clk`` chain holds the flops of one vertical stripe of the core and
+takes one root clock branch after the other. The order is that of the routed
+netlist (``prairie_cmb.v``), which the chip's test patterns must follow. The
+spare flops are on no chain in release 1.3.
+
+Release 1.4 puts its two status flag flops on the chains by metal. For each
+flop, the scan lines of its change list (``flow/release14_scan.txt``) break
+one stitch of a shortest ``clk`` chain, pass it through the flop and move the
+flop's ``SE`` from its tie cell to the nearest ``scan_en`` net. Chain 8 then
+has an even length and no longer inverts its data, while chain 6 does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - chain
+     - release 1.3
+     - release 1.4 scan lines
+   * - ``clk`` 0 to 5, 7, 9 to 15
+     - 676 each
+     - unchanged
+   * - ``clk`` 6
+     - 676, true
+     - 677, inverted, ``spare_c2_flop_clk_0`` is the 11th flop
+   * - ``clk`` 8
+     - 675, inverted
+     - 676, true, ``spare_c6_flop_clk_0`` is the 12th flop
+   * - ``s_axi_aclk`` 16
+     - 97, inverted
+     - unchanged
+   * - all
+     - 10,912 flops
+     - 10,914 flops
+
+The release 1.3 figures come from ``make check-scan`` on the base's routed
+netlist. The release 1.4 figures come from a metal build of the scan lines
+alone on that base (``make eco-metal CHANGE=flow/release14_scan.txt``),
+where ``make check-chains``, ``make check-scan`` and ``make check-spares``
+passed with the change list. The release's own build, with the flops' ``D``
+logic, gives the final figures. On that metal build, with its own
+parasitics, the four ``SI`` pins of the new stitches keep 10.3 ps to 27.5 ps
+of hold slack at FF in shift mode at both grades, above the worst of 7.1 ps
+that the same session finds over the design (sign-off gave +6.5 ps on the
+base).
+
 Power
 =====
 
