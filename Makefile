@@ -8,6 +8,7 @@ VIEWS_DIR := build/views
 THREADS ?= 8
 STAGE := scripts/run_stage.sh
 RTL := $(wildcard rtl/*.sv)
+FULL_BUILD := build/full
 CI_STEPS := test-model test-function test-lanes2 test-layout test-floorplan test-early test-routed test-equiv
 
 # LAYOUT CHECKS
@@ -19,13 +20,25 @@ CHECK_PARASITICS ?= extract
 CLOCK_SPEF ?=
 POWER_SPEF ?=
 
+# RELEASE BASE
+# Release 1.4 is a metal-only change of release 1.3. Its base is the whole release 1.3 tree as of the
+# release commit, taken from this repository and built in a folder of its own, and it must match the
+# base's fingerprint. The change lists are joined into one for the metal-only stage and the checks.
+BASE_COMMIT := 5f2da9fd6cac197d50dde8b210ff87f154689d37
+BASE_TREE := build/base13
+BASE := $(BASE_TREE)/build/flow
+FINGERPRINT := flow/fingerprint_release13.txt
+RELEASE_LISTS := flow/release14_logic.txt flow/release14_scan.txt
+RELEASE_CHANGES := $(FLOW_BUILD)/release14_changes.txt
+CHANGES ?= $(RELEASE_CHANGES)
+
 include tools/tools.mk
 include tools/checks_sim.mk
 include tools/checks_power.mk
 
-.PHONY: all test $(CI_STEPS) model formal survivors sim sim-lanes2 synth units equiv equiv-routed \
-        eco-metal eco-metal-views metal-synth metal-case metal-tests metal-bad \
-        floorplan pdn place cts grt route eco recover recover-bad finish gds views picture \
+.PHONY: all test $(CI_STEPS) model formal survivors sim sim-lanes2 synth units equiv \
+        base base-missing eco-metal metal-bad \
+        floorplan pdn place cts grt route eco recover recover-bad finish full-gds gds views picture \
         early signoff power-breakdown ir-trace checks check-floorplan check-chains check-spares check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
 
 all: gds
@@ -57,30 +70,31 @@ units:
 equiv: synth
 	$(EQUIV_RUN)
 
-equiv-routed: finish
-	$(EQUIV_ROUTED_RUN)
+# FULL-MASK LAYOUT
+# The full-mask flow builds the current RTL into a folder of its own, for the next base. Release 1.4's
+# layout comes from the metal-only stage below.
+FULL_PNR = env FLOW_BUILD=$(FULL_BUILD) $(PNR)
 
-# LAYOUT
 floorplan: synth
-	$(STAGE) $(FLOW_BUILD)/1.stamp $(FLOW_BUILD)/1_floorplan.odb $(NETLIST) flow/load.tcl flow/settings.tcl flow/floorplan.tcl flow/pins_release10.txt constraints -- $(PNR) flow/floorplan.tcl $(FLOW_BUILD)/1_floorplan.log
+	$(STAGE) $(FULL_BUILD)/1.stamp $(FULL_BUILD)/1_floorplan.odb $(NETLIST) flow/load.tcl flow/settings.tcl flow/floorplan.tcl flow/pins_release10.txt constraints -- $(FULL_PNR) flow/floorplan.tcl $(FULL_BUILD)/1_floorplan.log
 
 pdn: floorplan
-	$(STAGE) $(FLOW_BUILD)/2.stamp $(FLOW_BUILD)/2_pdn.odb $(FLOW_BUILD)/1.stamp flow/pdn.tcl -- $(PNR) flow/pdn.tcl $(FLOW_BUILD)/2_pdn.log
+	$(STAGE) $(FULL_BUILD)/2.stamp $(FULL_BUILD)/2_pdn.odb $(FULL_BUILD)/1.stamp flow/pdn.tcl -- $(FULL_PNR) flow/pdn.tcl $(FULL_BUILD)/2_pdn.log
 
 place: pdn
-	$(STAGE) $(FLOW_BUILD)/3.stamp $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/2.stamp flow/place.tcl flow/scan.tcl flow/spares.tcl flow/spare_units.txt -- $(PNR) flow/place.tcl $(FLOW_BUILD)/3_place.log
+	$(STAGE) $(FULL_BUILD)/3.stamp $(FULL_BUILD)/3_place.odb $(FULL_BUILD)/2.stamp flow/place.tcl flow/scan.tcl flow/spares.tcl flow/spare_units.txt -- $(FULL_PNR) flow/place.tcl $(FULL_BUILD)/3_place.log
 
 cts: place
-	$(STAGE) $(FLOW_BUILD)/4.stamp $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/3.stamp flow/cts.tcl -- $(PNR) flow/cts.tcl $(FLOW_BUILD)/4_cts.log
+	$(STAGE) $(FULL_BUILD)/4.stamp $(FULL_BUILD)/4_cts.odb $(FULL_BUILD)/3.stamp flow/cts.tcl -- $(FULL_PNR) flow/cts.tcl $(FULL_BUILD)/4_cts.log
 
 grt: cts
-	$(STAGE) $(FLOW_BUILD)/5_1.stamp $(FLOW_BUILD)/5_1_grt.odb $(FLOW_BUILD)/4.stamp flow/grt.tcl -- $(PNR) flow/grt.tcl $(FLOW_BUILD)/5_1_grt.log
+	$(STAGE) $(FULL_BUILD)/5_1.stamp $(FULL_BUILD)/5_1_grt.odb $(FULL_BUILD)/4.stamp flow/grt.tcl -- $(FULL_PNR) flow/grt.tcl $(FULL_BUILD)/5_1_grt.log
 
 route: grt
-	$(STAGE) $(FLOW_BUILD)/5.stamp $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_1.stamp flow/route.tcl -- $(PNR) flow/route.tcl $(FLOW_BUILD)/5_route.log
+	$(STAGE) $(FULL_BUILD)/5.stamp $(FULL_BUILD)/5_2_route.odb $(FULL_BUILD)/5_1.stamp flow/route.tcl -- $(FULL_PNR) flow/route.tcl $(FULL_BUILD)/5_route.log
 
 eco: route
-	$(STAGE) $(FLOW_BUILD)/5_3.stamp $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5.stamp flow/eco.tcl -- $(PNR) flow/eco.tcl $(FLOW_BUILD)/5_3_eco.log
+	$(STAGE) $(FULL_BUILD)/5_3.stamp $(FULL_BUILD)/5_3_eco.odb $(FULL_BUILD)/5.stamp flow/eco.tcl -- $(FULL_PNR) flow/eco.tcl $(FULL_BUILD)/5_3_eco.log
 
 # Power recovery may price its changes with sign-off's workload activity (RECOVER_ACTIVITY=FILE)
 # and take changes made by hand (RECOVER_CHANGES=FILE); it runs without either.
@@ -88,13 +102,44 @@ RECOVER_ACTIVITY ?=
 RECOVER_CHANGES ?=
 RECOVER_ENV = env RECOVER_ACTIVITY=$(RECOVER_ACTIVITY) RECOVER_CHANGES=$(RECOVER_CHANGES)
 recover: eco
-	$(STAGE) $(FLOW_BUILD)/5_4.stamp $(FLOW_BUILD)/5_4_recover.odb $(FLOW_BUILD)/5_3.stamp flow/recover.tcl $(RECOVER_ACTIVITY) $(RECOVER_CHANGES) -- $(RECOVER_ENV) $(PNR) flow/recover.tcl $(FLOW_BUILD)/5_4_recover.log
+	$(STAGE) $(FULL_BUILD)/5_4.stamp $(FULL_BUILD)/5_4_recover.odb $(FULL_BUILD)/5_3.stamp flow/recover.tcl $(RECOVER_ACTIVITY) $(RECOVER_CHANGES) -- $(RECOVER_ENV) $(FULL_PNR) flow/recover.tcl $(FULL_BUILD)/5_4_recover.log
 
 finish: recover
-	$(STAGE) $(FLOW_BUILD)/6.stamp $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/5_4.stamp flow/finish.tcl -- $(PNR) flow/finish.tcl $(FLOW_BUILD)/6_finish.log
+	$(STAGE) $(FULL_BUILD)/6.stamp $(FULL_BUILD)/6_final.def $(FULL_BUILD)/5_4.stamp flow/finish.tcl -- $(FULL_PNR) flow/finish.tcl $(FULL_BUILD)/6_finish.log
 
-gds: finish
-	$(STAGE) $(FLOW_BUILD)/gds.stamp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6.stamp flow/gds_merge.py -- $(PYTHON_EXE) flow/gds_merge.py $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.gds
+full-gds: finish
+	$(STAGE) $(FULL_BUILD)/gds.stamp $(FULL_BUILD)/6_final.gds $(FULL_BUILD)/6.stamp flow/gds_merge.py -- $(PYTHON_EXE) flow/gds_merge.py $(FULL_BUILD)/6_final.def $(FULL_BUILD)/6_final.gds
+
+# RELEASE LAYOUT
+base:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || \
+	  { echo "base: this checkout does not hold release commit $(BASE_COMMIT), so the release 1.3 base can't be built; use a clone with its history"; exit 1; }
+	@if [ "$$(cat $(BASE_TREE)/.commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
+	  echo "base: release 1.3 tree from $(BASE_COMMIT) into $(BASE_TREE)"; \
+	  rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE) && git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE) && \
+	  echo $(BASE_COMMIT) > $(BASE_TREE)/.commit; \
+	fi
+	env -u MAKEFLAGS -u MAKELEVEL -u FLOW_BUILD -u NETLIST -u FLOW_SDC -u FLOW_DIR -u ROUTER_TIMING_TCL \
+	  $(MAKE) -C $(BASE_TREE) gds THREADS=$(THREADS)
+	python3 scripts/fingerprint.py check $(BASE)/6_final.def $(FINGERPRINT) || \
+	  { echo "base: $(BASE)/6_final.def is not the base that $(FINGERPRINT) records"; exit 1; }
+
+# The base stage must stop, and build nothing, where the checkout can't supply the release tree.
+base-missing:
+	! $(MAKE) --no-print-directory base BASE_COMMIT=0000000000000000000000000000000000000000 BASE_TREE=build/base_missing > build/base_missing.log 2>&1
+	grep -q "can't be built" build/base_missing.log
+	test ! -e build/base_missing
+	@echo "BASE MISSING: the stage stopped with its message"
+
+$(RELEASE_CHANGES): $(RELEASE_LISTS)
+	mkdir -p $(@D)
+	cat $^ > $@
+
+gds: base $(RELEASE_CHANGES)
+	$(STAGE) $(FLOW_BUILD)/gds.stamp $(FLOW_BUILD)/6_final.gds $(BASE)/6_final.def $(RELEASE_CHANGES) $(FINGERPRINT) \
+	  flow/eco_metal.tcl flow/eco_metal_route.tcl flow/load.tcl flow/settings.tcl flow/gds_merge.py \
+	  scripts/eco_metal_nets.py scripts/fingerprint.py -- \
+	  $(MAKE) --no-print-directory eco-metal CHANGE=$(RELEASE_CHANGES) METAL_BUILD=$(FLOW_BUILD)
 
 # HAND-OFF VIEWS
 # Each Liberty model comes from a session with its corner alone, and each SDC from one with its mode and
@@ -124,9 +169,10 @@ picture:
 GRADES ?= 1500 1600
 CHECK_THREADS ?= 4
 
-check-floorplan: place
-	$(CHECK_ENV) CHECK_DEF=$(FLOW_BUILD)/1_floorplan.def CHECK_STAGE=floorplan openroad -no_splash -exit scripts/check_floorplan.tcl
-	$(CHECK_ENV) CHECK_DEF=$(FLOW_BUILD)/3_place.def CHECK_STAGE=placed openroad -no_splash -exit scripts/check_floorplan.tcl
+# The floorplan and placement are the base's, and the chains of the release layout carry its stitches.
+check-floorplan: base
+	$(CHECK_ENV) CHECK_DEF=$(BASE)/1_floorplan.def CHECK_STAGE=floorplan openroad -no_splash -exit scripts/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_DEF=$(BASE)/3_place.def CHECK_STAGE=placed openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # The chains of a routed layout (CHECK_LAYOUT), with the spare flops that a change list stitches: CHANGES=FILE
 check-chains:
@@ -166,8 +212,7 @@ check-sdc:
 	$(CHECK_ENV) CHECK_SCRATCH=build/check_sdc_views MODELS_DIR=$(VIEWS_DIR) SDC_GRADES="$(SDC_GRADES)" \
 	  SIGNOFF_RUN_1500=$(SIGNOFF_RUN_1500) SIGNOFF_RUN_1600=$(SIGNOFF_RUN_1600) sta -no_splash -exit scripts/check_sdc_views.tcl
 
-# The spare check exempts the spares that a metal-only change list uses: CHANGES=FILE
-CHANGES ?=
+# The spare check exempts the spares that a metal-only change list uses (CHANGES, the release's by default).
 check-spares:
 	$(CHECK_ENV) python3 scripts/spare_distance.py --check 16
 	$(CHECK_ENV) python3 scripts/check_spares.py $(CHECK_LAYOUT) flow/spare_units.txt flow/settings.tcl $(if $(CHANGES),--changes $(CHANGES))
@@ -197,12 +242,12 @@ ir-trace:
 	  $(IR_NEW_RUN) $(IR_NEW_RUN)/layout/final.def $(CHECK_THREADS)
 
 # SIGN-OFF
-early: place
-	signoff run signoff/prairie_cmb.toml --early $(FLOW_BUILD)/3_place.def --out build/signoff/early
-	signoff run signoff/prairie_cmb_1600.toml --early $(FLOW_BUILD)/3_place.def --out build/signoff/early-1600
+early: base
+	signoff run signoff/prairie_cmb.toml --early $(BASE)/3_place.def --out build/signoff/early
+	signoff run signoff/prairie_cmb_1600.toml --early $(BASE)/3_place.def --out build/signoff/early-1600
 
 # Both grades judge the one layout, each into its own folder (build/signoff/NAME).
-signoff: gds
+signoff: gds synth
 	signoff run signoff/prairie_cmb.toml -j $(THREADS)
 	signoff run signoff/prairie_cmb_1600.toml -j $(THREADS)
 	$(MAKE) checks views
@@ -211,8 +256,6 @@ signoff: gds
 # METAL-ONLY ECO
 # make eco-metal CHANGE=FILE METAL_BUILD=FOLDER rewires the routed base in metal and vias alone, into
 # a folder of its own. The base must match the committed fingerprint of the release.
-BASE ?= build/flow
-FINGERPRINT ?= flow/fingerprint_release13.txt
 METAL_BUILD ?=
 CHANGE ?=
 METAL_ENV = env ECO_BASE=$(BASE) ECO_BUILD=$(METAL_BUILD) ECO_CHANGES=$(CHANGE)
@@ -220,9 +263,7 @@ METAL_ENV = env ECO_BASE=$(BASE) ECO_BUILD=$(METAL_BUILD) ECO_CHANGES=$(CHANGE)
 eco-metal: THREADS = 4
 eco-metal:
 	@test -n "$(CHANGE)" -a -n "$(METAL_BUILD)" -a -n "$(FINGERPRINT)" || { echo "eco-metal needs CHANGE, METAL_BUILD and FINGERPRINT"; exit 1; }
-	@for folder in $(BASE) $(FLOW_BUILD); do \
-	  test "$$(realpath -m $(METAL_BUILD))" != "$$(realpath -m $$folder)" || { echo "eco-metal: METAL_BUILD must not be $$folder"; exit 1; }; \
-	done
+	@test "$$(realpath -m $(METAL_BUILD))" != "$$(realpath -m $(BASE))" || { echo "eco-metal: METAL_BUILD must not be the base's folder"; exit 1; }
 	mkdir -p $(METAL_BUILD)
 	rm -f $(METAL_BUILD)/6_final* $(METAL_BUILD)/eco_metal* $(METAL_BUILD)/eco_nets.txt $(METAL_BUILD)/eco_*.def
 	python3 scripts/fingerprint.py check $(BASE)/6_final.def $(FINGERPRINT) || \
@@ -238,59 +279,25 @@ eco-metal:
 	  { echo "eco-metal: the result's base layers differ from $(FINGERPRINT)"; exit 1; }
 	$(PYTHON_EXE) flow/gds_merge.py $(METAL_BUILD)/6_final.def $(METAL_BUILD)/6_final.gds
 
-# The views scripts read FLOW_BUILD; -o gds keeps make from rebuilding the flow into that folder.
-eco-metal-views:
-	@test -e $(METAL_BUILD)/6_final.gds || { echo "run make eco-metal first"; exit 1; }
-	$(MAKE) views -o gds THREADS=4 FLOW_BUILD=$(METAL_BUILD) VIEWS_DIR=$(METAL_BUILD)/views
-
-# The RTL of a change, patched in the build folder, is synthesized there for the equivalence check.
-PATCH ?=
-metal-synth:
-	@test -n "$(PATCH)" -a -n "$(METAL_BUILD)" || { echo "metal-synth needs PATCH and METAL_BUILD"; exit 1; }
-	rm -rf $(METAL_BUILD)/rtl $(METAL_BUILD)/synth
-	mkdir -p $(METAL_BUILD)
-	cp -r rtl $(METAL_BUILD)/rtl
-	patch -d $(METAL_BUILD) -p1 --no-backup-if-mismatch < $(PATCH)
-	$(METAL_SYNTH_RUN)
-
-# TEST CHANGES
-# Each change in tests/cases (eco_NAME.txt with its RTL patch eco_NAME.patch) is built on the base
-# into build/metal/NAME and judged at both grades, each run with its own folder. Outside CI.
-METAL_CASES := revision spare
-METAL_CHECKS := frozen,equiv,structure,crossings,placement,routing,grid,timing,lvs,drc
-METAL_CHECKS_1600 := frozen,timing
-
-metal-case:
-	@test -n "$(CASE)" || { echo "metal-case needs CASE"; exit 1; }
-	$(MAKE) eco-metal CHANGE=tests/cases/eco_$(CASE).txt METAL_BUILD=build/metal/$(CASE)
-	$(MAKE) metal-synth PATCH=tests/cases/eco_$(CASE).patch METAL_BUILD=build/metal/$(CASE)
-	$(MAKE) check-spares CHECK_LAYOUT=build/metal/$(CASE)/6_final.def CHANGES=tests/cases/eco_$(CASE).txt
-	signoff run signoff/prairie_cmb_metal.toml -D metal=build/metal/$(CASE) --only $(METAL_CHECKS) -j $(THREADS) \
-	  --out build/signoff/metal_$(CASE)
-	signoff run signoff/prairie_cmb_metal_1600.toml -D metal=build/metal/$(CASE) --only $(METAL_CHECKS_1600) -j $(THREADS) \
-	  --out build/signoff/metal_$(CASE)_1600
-	$(MAKE) eco-metal-views METAL_BUILD=build/metal/$(CASE)
-
-metal-tests:
-	for name in $(METAL_CASES); do $(MAKE) metal-case CASE=$$name || exit 1; done
-
-# Each bad input must stop the stage: a change list that resizes a cell, and a base with one cell moved.
-metal-bad:
+# Each bad input must stop the stage: a change list that resizes a cell, a base with one cell moved, and
+# a checkout without the release 1.3 tree.
+metal-bad: base $(RELEASE_CHANGES)
 	! $(MAKE) eco-metal CHANGE=tests/cases/eco_bad_resize.txt METAL_BUILD=build/metal/bad_resize
 	mkdir -p build/metal/bad_base
 	awk '!moved && /\+ PLACED \( [0-9]+ [0-9]+ \)/ { match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
 	  sub(/\( [0-9]+ /, "( " x + 54 " "); moved = 1 } { print }' $(BASE)/6_final.def > build/metal/bad_base/6_final.def
 	! cmp -s $(BASE)/6_final.def build/metal/bad_base/6_final.def
-	! $(MAKE) eco-metal CHANGE=tests/cases/eco_revision.txt METAL_BUILD=build/metal/bad_moved BASE=build/metal/bad_base
-	@echo "METAL BAD INPUTS: both stopped the stage"
+	! $(MAKE) eco-metal CHANGE=$(RELEASE_CHANGES) METAL_BUILD=build/metal/bad_moved BASE=build/metal/bad_base
+	$(MAKE) base-missing
+	@echo "METAL BAD INPUTS: all three stopped the stage"
 
 # The power recovery's own check must stop the stage on a hand change that breaks the margin.
 # It runs on the routed base in a folder of its own.
 RECOVER_BAD := build/recover_bad
-recover-bad: eco
+recover-bad: base
 	mkdir -p $(RECOVER_BAD)
 	rm -f $(RECOVER_BAD)/5_4_recover*
-	ln -sf $(realpath $(FLOW_BUILD))/5_3_eco.odb $(RECOVER_BAD)/5_3_eco.odb
+	ln -sf $(realpath $(BASE))/5_3_eco.odb $(RECOVER_BAD)/5_3_eco.odb
 	! env FLOW_BUILD=$(RECOVER_BAD) RECOVER_CHANGES=tests/cases/recover_bad.txt $(PNR) flow/recover.tcl $(RECOVER_BAD)/5_4_recover.log
 	grep -q '^CHECK FAIL' $(RECOVER_BAD)/5_4_recover.rpt
 	test ! -e $(RECOVER_BAD)/5_4_recover.odb
@@ -320,22 +327,20 @@ test-layout:
 	$(MAKE) gds
 
 test-floorplan:
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan check-chains
 
 test-early:
-	signoff run signoff/prairie_cmb.toml --early $(FLOW_BUILD)/3_place.def --out build/signoff/ci-early
-	signoff run signoff/prairie_cmb_1600.toml --early $(FLOW_BUILD)/3_place.def --out build/signoff/ci-early-1600
+	signoff run signoff/prairie_cmb.toml --early $(BASE)/3_place.def --out build/signoff/ci-early
+	signoff run signoff/prairie_cmb_1600.toml --early $(BASE)/3_place.def --out build/signoff/ci-early-1600
 
 test-routed:
 	signoff run signoff/prairie_cmb.toml -j $(THREADS) --only placement,macros,grid,routing,slack,constrained,sdc,exceptions --out build/signoff/ci-layout
 	signoff run signoff/prairie_cmb_1600.toml -j $(THREADS) --only slack,constrained,sdc,exceptions --out build/signoff/ci-layout-1600
 
-# The project's checker finds no partner for the registers behind the tree's copies of the local
-# clock gates in the routed netlist, so CI proves the synthesized netlist, and sign-off's own
-# check judges the routed one.
+# CI proves the synthesized netlist, and sign-off's own check judges the routed one.
 test-equiv:
 	$(MAKE) equiv
 	signoff run signoff/prairie_cmb.toml -j $(THREADS) --only equiv --out build/signoff/ci-equiv
 
 clean:
-	rm -rf build/synth build/flow build/views
+	rm -rf build/synth build/flow build/full build/views $(BASE_TREE)

@@ -2,13 +2,11 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/settings.tcl
 
 # FOLDERS
-# The stage reads the routed base and writes only into its own folder, never into the flow's.
+# The stage reads the routed base and never writes into its folder.
 set base $::env(ECO_BASE)
 set eco $::env(ECO_BUILD)
-foreach folder [list $base $build] {
-  if {[file normalize $eco] eq [file normalize $folder]} {
-    error "eco_metal: ECO_BUILD must be a folder of its own, not $folder"
-  }
+if {[file normalize $eco] eq [file normalize $base]} {
+  error "eco_metal: ECO_BUILD must not be the base's folder $base"
 }
 file mkdir $eco
 set step $::env(ECO_STEP)
