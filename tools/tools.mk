@@ -28,19 +28,12 @@ SYNTH_ENV = env SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SS_LIB
             SYNTH_SDC=constraints/layout.sdc SYNTH_PARAMETERS=LANES=$(LANES) SYNTH_THREADS=4
 SYNTH_RUN = $(SYNTH_ENV) SYNTH_OUT=$(SYNTH_DIR) $(SYNTH) tools/synth.tcl
 SYNTH_UNITS_RUN = $(SYNTH_ENV) SYNTH_OUT=$(SYNTH_DIR)/units SYNTH_UNITS=1 $(SYNTH) tools/synth.tcl
-# A metal-only change's RTL, patched into its own folder, is synthesized there for the equivalence check.
-METAL_SYNTH_RUN = $(SYNTH_ENV) SYNTH_FILES="$(patsubst rtl/%,$(METAL_BUILD)/rtl/%,$(RTL_FILES))" \
-                  SYNTH_OUT=$(METAL_BUILD)/synth $(SYNTH) tools/synth.tcl
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it works in the real build folder.
 EQUIV_ENV = env EQUIV_TOP=$(TOP) EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(SS_LIBS)" \
             EQUIV_PARAMETERS=LANES=$(LANES) EQUIV_STAGES=$(SYNTH_DIR)/stages
 EQUIV_RUN = $(EQUIV_ENV) tools/equiv/check.sh synth $(SYNTH_DIR)/$(TOP).v $(realpath build)/equiv/synth
-# The layout's repairs also use RVT cells, which synthesis leaves out.
-ROUTED_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib.gz)) \
-               $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(SS_LIBS)
-EQUIV_ROUTED_RUN = $(EQUIV_ENV) EQUIV_LIBS="$(ROUTED_LIBS)" tools/equiv/check.sh routed build/flow/6_final.v $(realpath build)/equiv/routed
 
 # SIMULATION
 # The kit's SRAM model ORs each write into the old word, so the bench runs on a copy that overwrites.
