@@ -162,7 +162,7 @@ views: gds
 	done
 
 picture:
-	PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_PNG=runs/layout.png $(PYTHON_EXE) flow/picture.py
+	PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_CHANGES=$(RELEASE_CHANGES) PICTURE_PNG=runs/layout.png $(PYTHON_EXE) flow/picture.py
 
 # PROJECT CHECKS
 # The clock and power checks judge each grade in GRADES, each in a folder of its own.

@@ -68,6 +68,20 @@ with open(def_path) as stream:
 if die is None:
     fail(f"{def_path} has no DIEAREA")
 
+# USED SPARES
+# A metal-only change list (PICTURE_CHANGES) marks the spare cells that it wires in.
+used_spares = set()
+if os.environ.get("PICTURE_CHANGES"):
+    for path in os.environ["PICTURE_CHANGES"].split():
+        if not os.path.exists(path):
+            fail(f"{path} not found")
+        for line in open(path):
+            words = line.split("#")[0].split()
+            if words[:1] in (["make"], ["break"]) and words[1].startswith("spare_"):
+                used_spares.add(words[1])
+    if not used_spares:
+        fail("the change list uses no spare cell")
+
 # SCRATCH LAYOUT
 layout = db.Layout()
 layout.dbu = 1 / units
@@ -110,8 +124,13 @@ for name, master, x, y, orient in components:
         if spare_re.fullmatch(name):
             cluster = spare_re.fullmatch(name)[1]
             clusters[cluster] = clusters.get(cluster, db.Box()) + box
+        if name in used_spares:
+            shapes("used").insert(box.enlarged(um(1.5), um(1.5)))
+            used_spares.discard(name)
 if not srams:
     fail(f"{def_path} holds no fakeram_256x64 instance")
+if used_spares:
+    fail(f"change list names spares that the layout lacks: {sorted(used_spares)[:4]}")
 for kind, region in cells.items():
     shapes(kind).insert(region.merged())
 
@@ -179,12 +198,12 @@ frame = db.Box(die.left - depth.get("left", um(1)), die.bottom - depth.get("bott
                die.right + depth.get("right", um(1)), die.top + depth.get("top", um(1)) + um(8))
 pixel = frame.height() / height
 x, y = frame.left + 4 * pixel, frame.top - 9 * pixel
-for group in [g for g, _, _ in groups] + (["spares"] if clusters else []):
+for group in [g for g, _, _ in groups] + (["spares"] if clusters else []) + (["used"] if "used" in layers else []):
     shapes(group).insert(db.Box(x, y - 4 * pixel, x + 9 * pixel, y + 4 * pixel))
     text = db.Text(group, db.Trans(db.Point(x + 9 * pixel, y)))
     text.valign = db.Text.VAlignCenter
     shapes("legend").insert(text)
-    x += (20 + 7 * len(group)) * pixel
+    x += (19 + 6 * len(group)) * pixel
 
 # STYLES
 styles = {  # fill, frame, dither
@@ -196,6 +215,7 @@ styles = {  # fill, frame, dither
     "labels": (0x7a5c12, 0x7a5c12, 0),
     "legend": (0x333333, 0x333333, 0),
     "spares": (0xe5007a, 0xe5007a, 0),
+    "used": (0x00a651, 0x004d26, 0),
 }
 styles.update({group: (color, color, 0) for group, _, color in groups})
 
@@ -205,7 +225,7 @@ view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 # Layers listed later are drawn on top.
-for name in ["physical", "logic", "straps", "sram", "spares"] + [g for g, _, _ in groups] + ["die", "labels", "legend"]:
+for name in ["physical", "logic", "straps", "sram", "spares", "used"] + [g for g, _, _ in groups] + ["die", "labels", "legend"]:
     if name in layers:
         node = lay.LayerPropertiesNode()
         node.source = f"{layout.get_info(layers[name]).layer}/0@1"
