@@ -6,6 +6,8 @@ set corner $::env(BUDGET_CORNER)
 set mode $::env(BUDGET_MODE)
 set report $::env(BUDGET_REPORT)
 set side [expr {$corner eq "FF" ? "min" : "max"}]
+# With BUDGET_SPEF the layout already carries the change, and the nets are timed on its parasitics.
+set measured [expr {[info exists ::env(BUDGET_SPEF)] && $::env(BUDGET_SPEF) ne ""}]
 
 proc fail {message} {
   puts "eco_budget: $message"
@@ -58,7 +60,7 @@ while {[gets $file line] >= 0} {
   if {$command eq "break" && [llength $words] == 3} {
     lappend edits break $inst_name $pin_name {}
     set old [get_nets -quiet -of_objects [get_pins -quiet $inst_name/$pin_name]]
-    if {$old ni {"" NULL}} {
+    if {!$measured && $old ni {"" NULL}} {
       set old_name [string map {[ \\[ ] \\]} [get_full_name $old]]
       if {$old_name ni $nets} {
         lappend nets $old_name
@@ -100,38 +102,45 @@ proc worst_through {pin} {
   return [get_property [lindex $paths 0] slack]
 }
 
-# BEFORE
-estimate_parasitics -placement
-set before [dict create]
-foreach net_name $nets {
-  set pin [driver_pin $net_name]
-  if {$pin ne ""} {
-    dict set before $net_name [worst_through $pin]
-  }
-}
-
-# EDITS
-set block [ord::get_db_block]
-foreach {command inst_name pin_name net_name} $edits {
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-    fail "no pin $inst_name/$pin_name"
-  }
-  set pin [$inst findITerm $pin_name]
-  if {[$pin getNet] ne "NULL"} {
-    $pin disconnect
-  }
-  if {$command eq "make"} {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block $net_name]
+if {$measured} {
+  read_spef $::env(BUDGET_SPEF)
+  set before [dict create]
+} else {
+  # BEFORE
+  estimate_parasitics -placement
+  set before [dict create]
+  foreach net_name $nets {
+    set pin [driver_pin $net_name]
+    if {$pin ne ""} {
+      dict set before $net_name [worst_through $pin]
     }
-    $pin connect $net
+  }
+
+  # EDITS
+  set block [ord::get_db_block]
+  foreach {command inst_name pin_name net_name} $edits {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      fail "no pin $inst_name/$pin_name"
+    }
+    set pin [$inst findITerm $pin_name]
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+    if {$command eq "make"} {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $net_name]
+      }
+      $pin connect $net
+    }
   }
 }
 
 # AFTER
-estimate_parasitics -placement
+if {!$measured} {
+  estimate_parasitics -placement
+}
 set out [open $report w]
 puts $out "net\tdriver\tbefore_ps\tafter_ps\tchange_ps"
 set worst ""
