@@ -95,11 +95,18 @@ proc driver_pin {net_name} {
 
 proc worst_through {pin} {
   global side
-  set paths [find_timing_paths -through $pin -path_delay $side -group_path_count 1]
-  if {[llength $paths] == 0 || [lindex $paths 0] eq "NULL"} {
-    return ""
+  # One path comes back for each path group, so the worst is taken over all of them.
+  set worst ""
+  foreach path [find_timing_paths -through $pin -path_delay $side -group_path_count 1] {
+    if {$path eq "NULL"} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
   }
-  return [get_property [lindex $paths 0] slack]
+  return $worst
 }
 
 if {$measured} {
