@@ -93,15 +93,11 @@ has an even length and no longer inverts its data, while chain 6 does.
      - 10,914 flops
 
 The release 1.3 figures come from ``make check-scan`` on the base's routed
-netlist. The release 1.4 figures come from a metal build of the scan lines
-alone on that base (``make eco-metal CHANGE=flow/release14_scan.txt``),
-where ``make check-chains``, ``make check-scan`` and ``make check-spares``
-passed with the change list. The release's own build, with the flops' ``D``
-logic, gives the final figures. On that metal build, with its own
-parasitics, the four ``SI`` pins of the new stitches keep 10.3 ps to 27.5 ps
-of hold slack at FF in shift mode at both grades, above the worst of 7.1 ps
-that the same session finds over the design (sign-off gave +6.5 ps on the
-base).
+netlist, and the release 1.4 figures from ``make check-chains`` and ``make
+check-scan`` on the release layout with its change list (run ``release14``).
+Sign-off gives the four ``SI`` pins of the new stitches 21.4 ps to 27.1 ps of
+hold slack at FF in shift mode, at both grades, against the design's worst of
+6.5 ps.
 
 Power
 =====
@@ -114,8 +110,8 @@ Power
   the chip's M8 and M9 grid is the chip's own budget and comes on top.
 - Idle instances (attention layers) stop their pipelines with four root clock
   gates. The SRAMs stay clocked with chip enable low.
-- For the chip's power budget, release 1.3 draws the figures below at the
-  typical corner (run ``r13-base``). The SRAM figures are the specification's
+- For the chip's power budget, release 1.4 draws the figures below at the
+  typical corner (run ``release14``; release 1.3's are the same to 0.01 mW). The SRAM figures are the specification's
   allowance of 2 mW (2.14 mW at 1.6 GHz) per SRAM over its typical-only
   Liberty, so they are estimates.
 
@@ -174,8 +170,8 @@ release 1.0.
        a chip built around that release.
    * - ``prairie_cmb.v``
      - none
-     - Written from the routed database, as is the netlist that ``make
-       equiv-routed`` proves equal to the RTL.
+     - Written from the routed database. Sign-off's ``equiv`` and ``rtl``
+       checks prove it equal to the RTL.
    * - ``prairie_cmb.spef``
      - all corners
      - Extracted with the platform's rules. ``make check-models`` and the
@@ -206,7 +202,7 @@ to an output that difference, measured between the two pins, on top of
 0.5 ps. On the release layout the core clock's two pins lie 0.51 ps apart at
 SS and 0.62 ps at FF.
 
-Shift mode holds ``scan_en`` high. The shift SDCs hold it at the 10,912 scan
+Shift mode holds ``scan_en`` high. The shift SDCs hold it at the 10,914 scan
 flops' ``SE`` pins rather than at the port, leave the ``SE`` pins of the four
 root clock gates free and make paths from ``scan_en`` false, since it is
 static during shift. Held at the port, the value would reach the gates'
@@ -230,8 +226,10 @@ From release 1.2 a later release may change only the metal layers of a
 released layout, its base, by connecting spare cells that the base already
 holds (Prairie-CMB specification, section Spare cells and metal-only ECO).
 Such a release sets ``ID[15:8]``, the metal revision, to the next value on its
-base (0x02 first), while releases 1.0 to 1.2 read 0x01 there (Prairie-CMB
-interface, section Registers). After a metal-only release the chip team reads
+base, while the full-mask releases 1.0 to 1.3 read 0x01 there (Prairie-CMB
+interface, section Registers). Release 1.4, the first, reads 0x02 on the
+release 1.3 base and adds the ``STATUS`` flags ``FILL_DROPPED`` and
+``DESC_DROPPED``. After a metal-only release the chip team reads
 ``ID`` from each instance to tell which layout it carries. ``ID[31:16]`` and
 ``ID[7:0]`` keep their meaning.
 
