@@ -213,3 +213,26 @@ What is not checked
   metal-tests THREADS=8`` overrides the stage's own four. Both change lists
   were also built at four threads on the working build of the same base, and
   gave the same DEF byte for byte. Other lists were not tried at both counts.
+
+Release 1.4
+===========
+
+Release 1.4 is the first release built with the stage, on the release 1.3
+base (``release14.rst``). Its change list holds both cases of the test
+changes, a revision move and spare flops and gates in register paths of the
+registers unit, so the test changes and their patched RTL are retired, with
+the metal-only sign-off configurations: a metal-only release is now signed
+off under the grade's own configuration with ``[frozen]``, and with the
+bench and ``rtl`` check on the design's RTL, which is the release's.
+
+``make metal-bad`` on the working build of the release stopped the stage on
+all three bad inputs:
+
+- ``tests/cases/eco_bad_resize.txt``: ``line 2: 'resize' refused: a
+  metal-only change may not move, resize, add or remove a cell``.
+- The base with one cell moved by 54 nm: ``DIFFERS row y 2.16 um differs``
+  and ``FINGERPRINT FAIL``, before any change was applied.
+- A checkout without the base's release commit (``make base-missing``, with
+  a commit of zeros): ``base: this checkout does not hold release commit
+  0000000..., so the release 1.3 base can't be built``, with no base folder
+  made.

@@ -130,14 +130,16 @@ list was used. The measured figures come from the same script on the release
 layout with sign-off's own parasitics (``BUDGET_SPEF``). Each row is the
 worst path through the net's driver, setup at SS and hold at FF, in ps.
 The placement estimate read the setup rows 1 to 20 ps worse than the routed
-layout does.
+layout does. On the base with sign-off's parasitics the CLEAR decode's worst
+path (``u_csr.replays[23]``) had +37.4 ps at 625 ps, against +30.0 ps on
+the release layout.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 10 10 10 10 10 10 10
 
    * - net (driver)
-     - base, 625 ps
+     - base estimate, 625 ps
      - budget, 625 ps
      - measured, 625 ps
      - budget, 666.7 ps

@@ -323,6 +323,22 @@ the router's violations, and area is the placed standard-cell area.
      - n/a
      - 0
      - 8,691
+   * - release14
+     - metal-only build on the release 1.3 base, ``make signoff``, both grades, PASS
+     - +45.1, +11.1 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - n/a
+     - 0
+     - 8,691
+   * - release14
+     - sign-off ``--release``, both grades, PASS
+     - +45.1, +11.1
+     - 0
+     - +6.5
+     - n/a
+     - 0
+     - 8,691
 
 Records
 =======
@@ -349,3 +365,7 @@ Records
   and hold-buffer endpoint, before any change of release 1.3.
 - ``release13.rst``: release 1.3's base with local clock gates, hold repair at
   its cause, power recovery and spares that cover area, against release 1.2.
+- ``scan14.rst``: the scan stitches of release 1.4's flag flops, chosen by
+  clock arrival and hold at FF, and the scan checks reading the change list.
+- ``release14.rst``: release 1.4, the sticky drop flags as a metal-only
+  release of release 1.3, with the path budget beside the measured slack.
