@@ -206,9 +206,10 @@ What is not checked
   whole design after each change, and sign-off's routing check holds those
   nets to the LEF spacing too, so the wider rule near a rerouted net is not
   checked.
-- The bench and the ``rtl`` check are not run on a metal-only build, since
-  its function differs from the design's RTL. Equivalence with the patched
-  RTL stands in. Neither test change was simulated.
+- The bench and the ``rtl`` check were not run on the two test changes,
+  since their function differed from the design's RTL. Equivalence with the
+  patched RTL stood in, and neither test change was simulated. Release 1.4
+  runs both on its own change (section Release 1.4).
 - The stage ran at eight threads in the release build, since ``make
   metal-tests THREADS=8`` overrides the stage's own four. Both change lists
   were also built at four threads on the working build of the same base, and
