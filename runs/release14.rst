@@ -12,6 +12,30 @@ clusters 2 and 6 and new wiring on 44 nets, and changes no cell. Both grades
 sign off on the one metal-only layout under ``signoff/prairie_cmb.toml`` and
 ``signoff/prairie_cmb_1600.toml``, with ``[frozen]`` against the base.
 
+Release build
+=============
+
+Release commit 6213a7d was cloned with an empty ``build/``. In the clone,
+``make base`` extracted the release 1.3 tree from commit 5f2da9f and built it
+from synthesis to GDS, and its routed DEF (``fdb4b678...``) matched the
+fingerprint and release 1.3's DEF byte for byte. ``make gds`` applied the
+change list, and the release DEF (``e7bec874...``) equals the working build's.
+``make signoff`` gave SIGNOFF PASS for ``prairie_cmb`` and
+``prairie_cmb_1600``, 30 checks each (``frozen`` among them; antenna, rebuilt,
+levels and faults not applicable), and every project check passed
+(``signoff/release14_make.txt``, ``release14_1600_make.txt``,
+``release14_checks.txt``). ``signoff run --release`` for each grade, each with
+its own ``--out``, gave SIGNOFF PASS with the release bars set and no check
+left unrun (``signoff/release14.txt``, ``release14_1600.txt``).
+
+::
+
+    SIGNOFF PASS prairie_cmb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS prairie_cmb_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A second clean clone ran ``.ci/run`` with an empty ``HOME`` beside the release
+runs: ``test: 8 passed, 0 failed`` in 37 min 48 s.
+
 Change list
 ===========
 
