@@ -33,6 +33,10 @@ left unrun (``signoff/release14.txt``, ``release14_1600.txt``).
     SIGNOFF PASS prairie_cmb: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS prairie_cmb_1600: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+After the release runs, ``signoff run --record`` at each grade in the same
+clone (SIGNOFF PASS, 29 checks with ``record`` itself not applicable) renewed
+``runs/signoff.csv`` with release 1.4's figures.
+
 A second clean clone ran ``.ci/run`` with an empty ``HOME`` beside the release
 runs: ``test: 8 passed, 0 failed`` in 37 min 48 s.
 

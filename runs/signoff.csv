@@ -8,14 +8,14 @@ prairie_cmb,core_area_um2,29814.4
 prairie_cmb,die_area_um2,31334.7
 prairie_cmb,excepted_endpoints,236
 prairie_cmb,exceptions,14
-prairie_cmb,hold_slack_ns,0.006501
+prairie_cmb,hold_slack_ns,0.006521
 prairie_cmb,max_delays_ns,0.666667
 prairie_cmb,period_ns,0.666667
-prairie_cmb,power_mw,149.341
-prairie_cmb,setup_slack_ns,0.043986
-prairie_cmb,synth_cells,47184
-prairie_cmb,timed_endpoints,47080
-prairie_cmb,wire_length_um,429281
+prairie_cmb,power_mw,149.342
+prairie_cmb,setup_slack_ns,0.045125
+prairie_cmb,synth_cells,47918
+prairie_cmb,timed_endpoints,47088
+prairie_cmb,wire_length_um,429418
 prairie_cmb_1600,bench_cycles_per_token,16.643
 prairie_cmb_1600,bench_first_word_cycles,18
 prairie_cmb_1600,bench_workload_end_ns,5701.9
@@ -25,11 +25,11 @@ prairie_cmb_1600,core_area_um2,29814.4
 prairie_cmb_1600,die_area_um2,31334.7
 prairie_cmb_1600,excepted_endpoints,236
 prairie_cmb_1600,exceptions,14
-prairie_cmb_1600,hold_slack_ns,0.006501
+prairie_cmb_1600,hold_slack_ns,0.006521
 prairie_cmb_1600,max_delays_ns,0.625
 prairie_cmb_1600,period_ns,0.625
-prairie_cmb_1600,power_mw,159.298
+prairie_cmb_1600,power_mw,159.299
 prairie_cmb_1600,setup_slack_ns,0.011069
-prairie_cmb_1600,synth_cells,47184
-prairie_cmb_1600,timed_endpoints,47080
-prairie_cmb_1600,wire_length_um,429281
+prairie_cmb_1600,synth_cells,47918
+prairie_cmb_1600,timed_endpoints,47088
+prairie_cmb_1600,wire_length_um,429418
