@@ -9,7 +9,7 @@ THREADS ?= 8
 STAGE := scripts/run_stage.sh
 RTL := $(wildcard rtl/*.sv)
 FULL_BUILD := build/full
-CI_STEPS := test-model test-function test-lanes2 test-layout test-floorplan test-early test-routed test-equiv
+CI_STEPS := test-generated test-model test-function test-lanes2 test-layout test-floorplan test-early test-routed test-equiv
 
 # LAYOUT CHECKS
 CHECK_DIR := build/checks_layout
@@ -39,7 +39,7 @@ include tools/checks_power.mk
 .PHONY: all test $(CI_STEPS) model formal survivors sim sim-lanes2 synth units equiv \
         base base-missing eco-metal metal-bad \
         floorplan pdn place cts grt route eco recover recover-bad finish full-gds gds views picture \
-        early signoff power-breakdown ir-trace checks check-floorplan check-chains check-spares check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
+        check-generated check-generated-layout early signoff power-breakdown ir-trace checks check-floorplan check-chains check-spares check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
 
 all: gds
 
@@ -220,6 +220,33 @@ check-spares:
 checks: gds
 	$(MAKE) check-floorplan check-chains check-scan check-xprop check-clock check-vt check-abutment check-power check-spares
 
+# GENERATED FILES
+# Each committed file that a script writes is written again into the build folder and compared.
+# The release 1.0 pin table and the release 1.2 fingerprint come from layouts that no target
+# rebuilds, so they are not compared here.
+GENERATED := build/generated
+check-generated:
+	python3 scripts/grade_design.py --check
+	rm -rf $(GENERATED) && mkdir -p $(GENERATED)/cases
+	python3 model/gen_cases.py $(GENERATED)/cases > $(GENERATED)/cases.log
+	@for case in $(GENERATED)/cases/*.hex; do \
+	  cmp $$case tests/cases/$$(basename $$case) || { echo "check-generated: tests/cases/$$(basename $$case) differs from model/gen_cases.py"; exit 1; }; \
+	done
+	python3 formal/survivors/lead_spread.py $(GENERATED)/lead_spread.svh
+	cmp $(GENERATED)/lead_spread.svh formal/survivors/lead_spread.svh
+	@echo "GENERATED PASS: the grade's design description, the bench cases and the survivors' table"
+
+# The base's fingerprint and the release's scan stitches are written from the routed base.
+check-generated-layout: base
+	mkdir -p $(GENERATED)
+	python3 scripts/fingerprint.py write $(BASE)/6_final.def $(GENERATED)/fingerprint_release13.txt
+	cmp $(GENERATED)/fingerprint_release13.txt $(FINGERPRINT)
+	env PLATFORM_DIR=$(PLATFORM_DIR) STITCH_DEF=$(BASE)/6_final.def STITCH_SCRATCH=$(GENERATED)/scan_stitch \
+	  STITCH_OUT=$(GENERATED)/release14_scan.txt openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/scan_stitch.tcl \
+	  > $(GENERATED)/scan_stitch.log 2>&1 || { tail -20 $(GENERATED)/scan_stitch.log; exit 1; }
+	cmp $(GENERATED)/release14_scan.txt flow/release14_scan.txt
+	@echo "GENERATED PASS: the base's fingerprint and the scan stitches"
+
 # POWER BREAKDOWN
 # Splits each grade's sign-off power by class, unit and hold-buffer endpoint, on the sign-off run's
 # own copy of the layout, parasitics and activity.
@@ -314,6 +341,9 @@ test:
 	echo "test: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+test-generated:
+	$(MAKE) check-generated
+
 test-model:
 	python3 -m pytest -q model/test_cmb_ref.py
 
@@ -327,7 +357,7 @@ test-layout:
 	$(MAKE) gds
 
 test-floorplan:
-	$(MAKE) check-floorplan check-chains
+	$(MAKE) check-floorplan check-chains check-generated-layout
 
 test-early:
 	signoff run signoff/prairie_cmb.toml --early $(BASE)/3_place.def --out build/signoff/ci-early

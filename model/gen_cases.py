@@ -685,6 +685,11 @@ def build_axil():
 
 
 def main():
+    global OUT_DIR
+    if len(sys.argv) > 2:
+        sys.exit("usage: gen_cases.py [FOLDER]")
+    if len(sys.argv) == 2:
+        OUT_DIR = sys.argv[1]
     os.makedirs(OUT_DIR, exist_ok=True)
     builders = [
         build_workload,
