@@ -134,9 +134,12 @@ if {$step eq "patch"} {
       incr faults
     }
   }
+  # A freed output keeps a net of its own, as the base's unused ties do: a cell written with no
+  # connection reads as removed from the netlist.
   foreach {pin line_number} $broken_pins {
-    if {[$pin getNet] eq "NULL" && [$pin getIoType] ne "OUTPUT"} {
-      puts "eco_metal: line $line_number leaves input [[$pin getInst] getName]/[[$pin getMTerm] getName] open"
+    if {[$pin getNet] eq "NULL"} {
+      set kind [expr {[$pin getIoType] eq "OUTPUT" ? "output" : "input"}]
+      puts "eco_metal: line $line_number leaves $kind [[$pin getInst] getName]/[[$pin getMTerm] getName] on no net"
       incr faults
     }
   }
