@@ -130,13 +130,28 @@ foreach pair $desc_pairs {
 # within those regions for release 1.0, and every later build keeps those places, so that a
 # chip built around that release takes any grade unchanged. The table is written by
 # scripts/record_pins.py from the release's routed DEF.
+#
+# In a narrower outline the pins keep their order and their M5 tracks. Those under the west column
+# stay, those under the east column move with it, and those between the columns are spread over
+# the narrower centre.
 set table [open $pin_table]
 set units 0
 set placed 0
+set moved {}
 while {[gets $table line] >= 0} {
   switch -- [lindex $line 0] {
     units {
       set units [lindex $line 1]
+    }
+    outline {
+      set table_width [expr {[lindex $line 1] / double($units)}]
+      set table_height [expr {[lindex $line 2] / double($units)}]
+      set table_east_x [on_pin_grid [expr {$table_width - $core_margin - $column_width}]]
+      set centre_left [um [expr {$west_x + $column_width + $macro_halo}]]
+      set table_centre_right [um [expr {$table_east_x - $macro_halo}]]
+      set east_shift [expr {[um $table_east_x] - [um $east_x]}]
+      set centre_scale [expr {double([um [expr {$east_x - $macro_halo}]] - $centre_left) / ($table_centre_right - $centre_left)}]
+      set track [um 0.048]
     }
     pin {
       lassign $line - name layer x0 y0 x1 y1
@@ -146,14 +161,40 @@ while {[gets $table line] >= 0} {
       if {$units == 0 || [$block findBTerm $name] eq "NULL"} {
         error "floorplan: $pin_table does not fit this netlist at $name"
       }
-      place_pin -pin_name $name -layer $layer -force_to_die_boundary \
-        -location [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]] \
+      set x_units [expr {round($x0 * [$block getDbUnitsPerMicron] / double($units))}]
+      if {$x_units >= $table_centre_right} {
+        set shift $east_shift
+      } elseif {$x_units > $centre_left} {
+        set shift [expr {round(($x_units - $centre_left) * (1.0 - $centre_scale) / $track) * $track}]
+      } else {
+        set shift 0
+      }
+      set x_centre [expr {(($x0 + $x1) / 2.0) / $units - $shift / double([$block getDbUnitsPerMicron])}]
+      set y_centre [expr {($y0 + $y1) / 2.0 / $units}]
+      if {$y_centre > $table_height / 2} {
+        set y_centre [expr {$die_height - ($table_height - $y_centre)}]
+      }
+      place_pin -pin_name $name -layer $layer -force_to_die_boundary -location [list $x_centre $y_centre] \
         -pin_size [list [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]]
+      lappend moved [list $x_centre [expr {$y_centre > 1 ? "north" : "south"}] $layer $name]
       incr placed
     }
   }
 }
 close $table
+
+# Pins of one edge and layer keep their order and stand at least three tracks apart.
+foreach edge {south north} {
+  foreach layer {M5 M7} {
+    set row [lsort -real -index 0 [lsearch -all -inline -index 1 [lsearch -all -inline -index 2 $moved $layer] $edge]]
+    for {set index 1} {$index < [llength $row]} {incr index} {
+      set gap [expr {[lindex $row $index 0] - [lindex $row [expr {$index - 1}] 0]}]
+      if {$gap < 3 * 0.048 - 1e-6} {
+        error "floorplan: [lindex $row $index 3] stands [format %.3f $gap] um from its neighbour"
+      }
+    }
+  }
+}
 foreach port [$block getBTerms] {
   if {[llength [$port getBPins]] == 0 && [$port getSigType] ni {POWER GROUND}} {
     error "floorplan: [$port getName] has no place in $pin_table"

@@ -35,5 +35,8 @@ unused = [cell.cell_index() for cell in layout.each_cell() if cell.parent_cells(
 for index in unused:
     layout.delete_cell_rec(index)
 
-layout.write(gds_file)
+# No time stamps, so that one DEF always gives the same GDS bytes
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"wrote {gds_file}: top {top.name}, {layout.cells()} cells")

@@ -13,12 +13,12 @@ swap_scan_flops
 
 # GLOBAL PLACEMENT
 # Ports are fixed already; the first pass gives the locations that the chains follow.
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
 
 # SCAN CHAINS
 # Sixteen chains in clk and one in s_axi_aclk.
 stitch_scan_chains {clk 16 s_axi_aclk 1}
-global_placement -timing_driven -incremental -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -incremental -density $place_density -pad_left $place_padding -pad_right $place_padding
 
 # SPARE CELLS AND REVISION FIELD
 # Clusters cover the registers' places and are fixed there, off the scan chains.

@@ -1,7 +1,10 @@
 # OUTLINE
-# Die width and height in um; height is 1.25 times the width, sized for 63 % starting utilization
-set die_width 158.328
-set die_height 197.910
+# Release 1.0's outline, or the compact derivative's (FLOW_OUTLINE=compact). Each file holds the
+# outline and the figures derived with it: strap offsets, placement density and padding.
+set outline [expr {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) ne "" ? $::env(FLOW_OUTLINE) : "release10"}]
+if {$outline ni {release10 compact}} {
+  error "settings: no outline '$outline'"
+}
 set core_margin 2.16
 
 # SRAM COLUMNS
@@ -25,17 +28,13 @@ set desc_pin_step 4
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
-set m5_offset 0.30
 set m6_width 0.288
 set m6_pitch 10.8
-set m6_offset 2.0
 set m7_width 0.544
 set m7_pitch 10.8
-set m7_offset 4.0
 set strap_spacing 0.096
 
 # PLACEMENT
-set place_density 0.62
 set tap_distance 25
 
 # SPARE CELLS
@@ -49,11 +48,16 @@ set spare_tie TIELOx1
 set spare_flavor _ASAP7_75t_L
 set spare_distance 16
 
-# Rows of 16 um disks along the two SRAM channels, two rows in the centre column and one in the
-# band under the SRAM columns (strip widths and lengths in um)
-set spare_clusters [expr {int(2 * ceil(174.85 / (2 * sqrt($spare_distance ** 2 - (15.10 / 2) ** 2)))
-                              + 2 * ceil(174.85 / (2 * sqrt($spare_distance ** 2 - (50.38 / 4) ** 2)))
-                              + ceil(154.01 / (2 * sqrt($spare_distance ** 2 - (18.74 / 2) ** 2))))}]
+# The least cluster count: rows of 16 um disks along the two SRAM channels, two rows in the centre
+# column and one in the band under the SRAM columns. The strips are measured on the floorplan.
+proc spare_cluster_count {channel_width column_length centre_width core_width band_height} {
+  global spare_distance
+  set along_channel [expr {2 * sqrt($spare_distance ** 2 - ($channel_width / 2) ** 2)}]
+  set along_centre [expr {2 * sqrt($spare_distance ** 2 - ($centre_width / 4) ** 2)}]
+  set along_band [expr {2 * sqrt($spare_distance ** 2 - ($band_height / 2) ** 2)}]
+  return [expr {int(2 * ceil($column_length / $along_channel) + 2 * ceil($column_length / $along_centre)
+                    + ceil($core_width / $along_band))}]
+}
 
 # Placement aims above the check's 90 % and gives flops to branches up to 2 um beyond the
 # cluster distance, because repair and legalisation still move registers
@@ -93,3 +97,5 @@ set recover_hold_margin 5          ;# the hold margin of the routed ECO
 set recover_flavors {SL L R}       ;# lowest threshold first
 # Synchronizer flops keep their flavor, since a slower flop resolves metastability more slowly
 set recover_kept_cells {*.meta$* *.out_sync$* u_*_reset.rst$*}
+
+source [file join [file dirname [info script]] outline_$outline.tcl]

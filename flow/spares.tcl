@@ -275,9 +275,39 @@ proc cover_centres {points reach minimum aim} {
 }
 
 # SPARE CLUSTERS
+# LEAST CLUSTER COUNT
+# The strips between the SRAM keep-outs, measured on the floorplan: the channels inside each
+# column, the centre column, and the band under the columns.
+proc spare_cluster_minimum {} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set spans {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+  if {[llength $spans] != 4} {
+    error "spares: expected a keep-out on each of four column halves, found [llength $spans]"
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set gaps {}
+  for {set index 0} {$index < 3} {incr index} {
+    lappend gaps [expr {([lindex $spans [expr {$index + 1}] 0] - [lindex $spans $index 1]) / $dbu}]
+  }
+  set channel_width [expr {max([lindex $gaps 0], [lindex $gaps 2])}]
+  set centre_width [lindex $gaps 1]
+  set column_length [expr {([lindex $spans 0 3] - [lindex $spans 0 2]) / $dbu}]
+  set band_height [expr {([lindex $spans 0 2] - [$core yMin]) / $dbu}]
+  set count [spare_cluster_count $channel_width $column_length $centre_width [expr {[$core dx] / $dbu}] $band_height]
+  puts [format "spares: channels %.2f um, centre %.2f um, columns %.2f um, band %.2f um: at least %d clusters" \
+    $channel_width $centre_width $column_length $band_height $count]
+  return $count
+}
+
 proc insert_spares {} {
   global spare_gates spare_flop spare_flops_per_branch spare_tie spare_flavor
-  global spare_distance spare_clusters spare_coverage spare_branch_margin
+  global spare_distance spare_coverage spare_branch_margin
   set block [ord::get_db_block]
   set db [ord::get_db]
   set reach [expr {round($spare_distance * [$block getDbUnitsPerMicron])}]
@@ -318,7 +348,7 @@ proc insert_spares {} {
   }
 
   # Centres, south to north
-  set centres [cover_centres $points $reach $spare_clusters $spare_coverage]
+  set centres [cover_centres $points $reach [spare_cluster_minimum] $spare_coverage]
   set centres [lsort -integer -index 0 $centres]
   set centres [lsort -integer -index 1 $centres]
 
