@@ -38,8 +38,9 @@ include tools/checks_power.mk
 
 .PHONY: all test $(CI_STEPS) model formal survivors sim sim-lanes2 synth units equiv \
         base base-missing eco-metal metal-bad \
-        floorplan pdn place cts grt route eco recover recover-bad finish full-gds gds views picture \
-        check-generated check-generated-layout early signoff power-breakdown ir-trace checks check-floorplan check-chains check-spares check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
+        recover-bad gds views picture \
+        $(foreach stage,floorplan pdn place cts grt route eco recover finish gds,full-$(stage) compact-$(stage)) \
+        check-generated check-generated-layout compact-check-floorplan compact-checks early signoff power-breakdown ir-trace checks check-floorplan check-chains check-spares check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
 
 all: gds
 
@@ -71,44 +72,53 @@ equiv: synth
 	$(EQUIV_RUN)
 
 # FULL-MASK LAYOUT
-# The full-mask flow builds the current RTL into a folder of its own, for the next base. Release 1.4's
+# The full-mask flow builds the current RTL into a folder of its own: in release 1.0's outline for
+# the next base (make full-gds), and in the compact derivative's (make compact-gds). Release 1.4's
 # layout comes from the metal-only stage below.
-FULL_PNR = env FLOW_BUILD=$(FULL_BUILD) $(PNR)
-
-floorplan: synth
-	$(STAGE) $(FULL_BUILD)/1.stamp $(FULL_BUILD)/1_floorplan.odb $(NETLIST) flow/load.tcl flow/settings.tcl flow/floorplan.tcl flow/pins_release10.txt constraints -- $(FULL_PNR) flow/floorplan.tcl $(FULL_BUILD)/1_floorplan.log
-
-pdn: floorplan
-	$(STAGE) $(FULL_BUILD)/2.stamp $(FULL_BUILD)/2_pdn.odb $(FULL_BUILD)/1.stamp flow/pdn.tcl -- $(FULL_PNR) flow/pdn.tcl $(FULL_BUILD)/2_pdn.log
-
-place: pdn
-	$(STAGE) $(FULL_BUILD)/3.stamp $(FULL_BUILD)/3_place.odb $(FULL_BUILD)/2.stamp flow/place.tcl flow/scan.tcl flow/spares.tcl flow/spare_units.txt -- $(FULL_PNR) flow/place.tcl $(FULL_BUILD)/3_place.log
-
-cts: place
-	$(STAGE) $(FULL_BUILD)/4.stamp $(FULL_BUILD)/4_cts.odb $(FULL_BUILD)/3.stamp flow/cts.tcl -- $(FULL_PNR) flow/cts.tcl $(FULL_BUILD)/4_cts.log
-
-grt: cts
-	$(STAGE) $(FULL_BUILD)/5_1.stamp $(FULL_BUILD)/5_1_grt.odb $(FULL_BUILD)/4.stamp flow/grt.tcl -- $(FULL_PNR) flow/grt.tcl $(FULL_BUILD)/5_1_grt.log
-
-route: grt
-	$(STAGE) $(FULL_BUILD)/5.stamp $(FULL_BUILD)/5_2_route.odb $(FULL_BUILD)/5_1.stamp flow/route.tcl -- $(FULL_PNR) flow/route.tcl $(FULL_BUILD)/5_route.log
-
-eco: route
-	$(STAGE) $(FULL_BUILD)/5_3.stamp $(FULL_BUILD)/5_3_eco.odb $(FULL_BUILD)/5.stamp flow/eco.tcl -- $(FULL_PNR) flow/eco.tcl $(FULL_BUILD)/5_3_eco.log
-
-# Power recovery may price its changes with sign-off's workload activity (RECOVER_ACTIVITY=FILE)
-# and take changes made by hand (RECOVER_CHANGES=FILE); it runs without either.
+COMPACT_BUILD := build/compact
 RECOVER_ACTIVITY ?=
 RECOVER_CHANGES ?=
-RECOVER_ENV = env RECOVER_ACTIVITY=$(RECOVER_ACTIVITY) RECOVER_CHANGES=$(RECOVER_CHANGES)
-recover: eco
-	$(STAGE) $(FULL_BUILD)/5_4.stamp $(FULL_BUILD)/5_4_recover.odb $(FULL_BUILD)/5_3.stamp flow/recover.tcl $(RECOVER_ACTIVITY) $(RECOVER_CHANGES) -- $(RECOVER_ENV) $(FULL_PNR) flow/recover.tcl $(FULL_BUILD)/5_4_recover.log
 
-finish: recover
-	$(STAGE) $(FULL_BUILD)/6.stamp $(FULL_BUILD)/6_final.def $(FULL_BUILD)/5_4.stamp flow/finish.tcl -- $(FULL_PNR) flow/finish.tcl $(FULL_BUILD)/6_finish.log
+# Stages of one full-mask build: $(1) target prefix, $(2) build folder, $(3) outline.
+# Power recovery may price its changes with sign-off's workload activity (RECOVER_ACTIVITY=FILE)
+# and take changes made by hand (RECOVER_CHANGES=FILE); it runs without either.
+define LAYOUT_STAGES
+$(1)floorplan: synth
+	$$(STAGE) $(2)/1.stamp $(2)/1_floorplan.odb $$(NETLIST) flow/load.tcl flow/settings.tcl flow/outline_$(3).tcl flow/floorplan.tcl flow/pins_release10.txt constraints -- \
+	  env FLOW_BUILD=$(2) FLOW_OUTLINE=$(3) $$(PNR) flow/floorplan.tcl $(2)/1_floorplan.log
 
-full-gds: finish
-	$(STAGE) $(FULL_BUILD)/gds.stamp $(FULL_BUILD)/6_final.gds $(FULL_BUILD)/6.stamp flow/gds_merge.py -- $(PYTHON_EXE) flow/gds_merge.py $(FULL_BUILD)/6_final.def $(FULL_BUILD)/6_final.gds
+$(1)pdn: $(1)floorplan
+	$$(STAGE) $(2)/2.stamp $(2)/2_pdn.odb $(2)/1.stamp flow/pdn.tcl -- env FLOW_BUILD=$(2) FLOW_OUTLINE=$(3) $$(PNR) flow/pdn.tcl $(2)/2_pdn.log
+
+$(1)place: $(1)pdn
+	$$(STAGE) $(2)/3.stamp $(2)/3_place.odb $(2)/2.stamp flow/place.tcl flow/scan.tcl flow/spares.tcl flow/spare_units.txt -- \
+	  env FLOW_BUILD=$(2) FLOW_OUTLINE=$(3) $$(PNR) flow/place.tcl $(2)/3_place.log
+
+$(1)cts: $(1)place
+	$$(STAGE) $(2)/4.stamp $(2)/4_cts.odb $(2)/3.stamp flow/cts.tcl -- env FLOW_BUILD=$(2) FLOW_OUTLINE=$(3) $$(PNR) flow/cts.tcl $(2)/4_cts.log
+
+$(1)grt: $(1)cts
+	$$(STAGE) $(2)/5_1.stamp $(2)/5_1_grt.odb $(2)/4.stamp flow/grt.tcl -- env FLOW_BUILD=$(2) FLOW_OUTLINE=$(3) $$(PNR) flow/grt.tcl $(2)/5_1_grt.log
+
+$(1)route: $(1)grt
+	$$(STAGE) $(2)/5.stamp $(2)/5_2_route.odb $(2)/5_1.stamp flow/route.tcl -- env FLOW_BUILD=$(2) FLOW_OUTLINE=$(3) $$(PNR) flow/route.tcl $(2)/5_route.log
+
+$(1)eco: $(1)route
+	$$(STAGE) $(2)/5_3.stamp $(2)/5_3_eco.odb $(2)/5.stamp flow/eco.tcl -- env FLOW_BUILD=$(2) FLOW_OUTLINE=$(3) $$(PNR) flow/eco.tcl $(2)/5_3_eco.log
+
+$(1)recover: $(1)eco
+	$$(STAGE) $(2)/5_4.stamp $(2)/5_4_recover.odb $(2)/5_3.stamp flow/recover.tcl $$(RECOVER_ACTIVITY) $$(RECOVER_CHANGES) -- \
+	  env RECOVER_ACTIVITY=$$(RECOVER_ACTIVITY) RECOVER_CHANGES=$$(RECOVER_CHANGES) FLOW_BUILD=$(2) FLOW_OUTLINE=$(3) $$(PNR) flow/recover.tcl $(2)/5_4_recover.log
+
+$(1)finish: $(1)recover
+	$$(STAGE) $(2)/6.stamp $(2)/6_final.def $(2)/5_4.stamp flow/finish.tcl -- env FLOW_BUILD=$(2) FLOW_OUTLINE=$(3) $$(PNR) flow/finish.tcl $(2)/6_finish.log
+
+$(1)gds: $(1)finish
+	$$(STAGE) $(2)/gds.stamp $(2)/6_final.gds $(2)/6.stamp flow/gds_merge.py -- $$(PYTHON_EXE) flow/gds_merge.py $(2)/6_final.def $(2)/6_final.gds
+endef
+
+$(eval $(call LAYOUT_STAGES,full-,$(FULL_BUILD),release10))
+$(eval $(call LAYOUT_STAGES,compact-,$(COMPACT_BUILD),compact))
 
 # RELEASE LAYOUT
 base:
@@ -172,7 +182,7 @@ CHECK_THREADS ?= 4
 # The floorplan and placement are the base's, and the chains of the release layout carry its stitches.
 check-floorplan: base
 	$(CHECK_ENV) CHECK_DEF=$(BASE)/1_floorplan.def CHECK_STAGE=floorplan openroad -no_splash -exit scripts/check_floorplan.tcl
-	$(CHECK_ENV) CHECK_DEF=$(BASE)/3_place.def CHECK_STAGE=placed openroad -no_splash -exit scripts/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_DEF=$(BASE)/3_place.def CHECK_STAGE=placed CHECK_PLACE_LOG=$(BASE)/3_place.log openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # The chains of a routed layout (CHECK_LAYOUT), with the spare flops that a change list stitches: CHANGES=FILE
 check-chains:
@@ -246,6 +256,20 @@ check-generated-layout: base
 	  > $(GENERATED)/scan_stitch.log 2>&1 || { tail -20 $(GENERATED)/scan_stitch.log; exit 1; }
 	cmp $(GENERATED)/release14_scan.txt flow/release14_scan.txt
 	@echo "GENERATED PASS: the base's fingerprint and the scan stitches"
+
+# COMPACT DERIVATIVE CHECKS
+# The same checks on the compact layout, in folders of their own; it has no change list.
+COMPACT_CHECKS := FLOW_OUTLINE=compact CHECK_LAYOUT=$(COMPACT_BUILD)/6_final.def CHECK_DIR=build/checks_compact CHANGES= \
+                  SCAN_NETLIST=$(COMPACT_BUILD)/6_final.v POWER_NETLIST=$(COMPACT_BUILD)/6_final.v
+
+compact-check-floorplan: compact-gds
+	$(CHECK_ENV) FLOW_OUTLINE=compact CHECK_DEF=$(COMPACT_BUILD)/1_floorplan.def CHECK_STAGE=floorplan openroad -no_splash -exit scripts/check_floorplan.tcl
+	$(CHECK_ENV) FLOW_OUTLINE=compact CHECK_DEF=$(COMPACT_BUILD)/3_place.def CHECK_STAGE=placed CHECK_PLACE_LOG=$(COMPACT_BUILD)/3_place.log \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+compact-checks: compact-gds
+	$(MAKE) compact-check-floorplan
+	$(MAKE) check-chains check-scan check-xprop check-clock check-vt check-abutment check-power check-spares $(COMPACT_CHECKS)
 
 # POWER BREAKDOWN
 # Splits each grade's sign-off power by class, unit and hold-buffer endpoint, on the sign-off run's
