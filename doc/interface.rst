@@ -413,6 +413,14 @@ on that layout (0x02 first), so the field tells such a release apart from its
 base on silicon (Prairie-CMB specification, section Spare cells and
 metal-only ECO).
 
+The compact derivative of release 2.0 is a second base, built full-mask from
+release 1.4's RTL in a smaller outline, and it reads the same ``ID``, metal
+revision 0x02 included. ``ID`` therefore cannot tell the two bases apart, and
+a chip holds only one of them. Metal revisions come from one sequence across
+both bases, so the next metal-only release of either base takes 0x03 and no
+value is used on both (Prairie-CMB specification, section Compact
+derivative).
+
 ``FILL_DROPPED`` and ``DESC_DROPPED`` are sticky flags beside the drop
 counters. A flag is set by every drop that its counter sees (a fill beat into
 a full tile, a descriptor at a full queue), in the cycle the counter would

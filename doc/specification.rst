@@ -1212,6 +1212,245 @@ Sign-off
   drop, DRC, LVS, the views and the record, at both grades and under
   ``--release``. The hand-off views are rebuilt from the metal-only layout.
 
+Compact derivative
+==================
+
+Release 2.0 adds a second physical view of ``prairie_cmb``, the compact
+derivative. It is release 1.4's RTL, unchanged, built full-mask in a smaller
+outline. The array holds 112 instances, so every square micron of the macro
+counts 112 times on the chip. Release 1.4, the metal-only release on the
+release 1.3 base in release 1.0's outline, stays as it is. A chip holds one of
+the two views, never both.
+
+The derivative is built by the same scripts. ``flow/settings.tcl`` takes the
+outline by ``FLOW_OUTLINE``, and each outline file
+(``flow/outline_release10.tcl``, ``flow/outline_compact.tcl``) holds the die
+with the figures derived from it: strap offsets, rail-end straps, the bound
+on rail overhang, placement density and padding. ``make compact-gds`` builds
+the derivative into ``build/compact``, and ``make compact-checks`` checks it.
+
+Measured figures in this section come from compact build 2, the second build
+of the derivative, unless release 1.4's base is named, and each is given once
+with its run.
+
+Outline
+-------
+
+The outline keeps release 1.0's rules: a 2.16 um margin, a core of whole
+0.054 um sites and 0.27 um rows, and a die exactly 1.25 times as high as it
+is wide. Four sites of width (0.216 um) give one row of height, so the width
+moves in steps of 0.216 um. The die must lie within 90% of release 1.0's
+31,335 um\ :sup:`2`, which is 28,201.5 um\ :sup:`2`. The largest outline
+inside is 150.120 by 187.650 um (28,170 um\ :sup:`2`, 89.9%), and the next
+step, 150.336 by 187.920 um, is 28,251 um\ :sup:`2`. The locked limit of both
+compact levels is 28,200 um\ :sup:`2` (``die_area_um2``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 1.4
+     - compact derivative
+   * - die
+     - 158.328 x 197.910 um, 31,335 um\ :sup:`2`
+     - 150.120 x 187.650 um, 28,170 um\ :sup:`2`
+   * - core
+     - 154.008 x 193.590 um, 29,814 um\ :sup:`2`
+     - 145.800 x 183.330 um, 26,730 um\ :sup:`2`
+   * - rows outside the SRAMs and keep-outs
+     - 16,956 um\ :sup:`2`, measured on release 1.4's base
+     - 13,871 um\ :sup:`2`, measured on compact build 2
+   * - band under the SRAM columns
+     - 69 rows
+     - 31 rows
+   * - centre column between the keep-outs
+     - 50.38 um
+     - 42.18 um
+   * - starting utilization from RTL freeze's 7,615 um\ :sup:`2`
+     - 63.2%
+     - 70.5%
+   * - starting utilization measured at the floorplan
+     - 62.0% (release 1.4's base)
+     - 69.4% (compact build 2)
+
+The SRAM columns set the height and the ratio sets the width, so the area is
+taken from the band and the centre column. The compact outline file states
+70.5%, the standard cells at RTL freeze with the SRAMs' 11,236 um\ :sup:`2` on
+the derivative's core. The floorplan check measures the synthesized netlist of
+release 1.4's RTL (7,303 um\ :sup:`2` of cells) and fails a figure more than
+1.5 points from the one stated.
+
+SRAM columns and pins
+---------------------
+
+Each column holds four bank pairs of ``fakeram_256x64`` (16.72 by 42.0 um)
+with 1.92 um gaps, 173.76 um tall, as in release 1.0, and stands against the
+core's north side. Its top is at 185.49 um and its bottom at 11.712 um, on the
+48 nm M4 pitch. The west column starts at x 2.16 um and the east column at
+97.200 um. The keep-out ring is 1.08 um, so a column with its keep-out is
+174.86 um tall. The channels are 15.10 um wide between their keep-outs, and
+the centre column runs from 53.944 to 96.120 um (42.18 um).
+
+The ports, their edges, layers and order are those of release 1.0. South and
+north pins under the west column keep their x. Those under the east column
+move with it, 8.208 um west. Those between the columns are spread over the
+narrower centre, each on its own M5 track and at least three tracks from its
+neighbour. The west and east descriptor pins keep identical y offsets, so two
+derivative instances abut with no routing between them. The outlines and
+south and north pins of the two views differ, so one cannot stand in for the
+other.
+
+Band
+----
+
+The band is the rows below the columns' keep-outs, from 2.16 to 10.632 um,
+31 rows across the core. As in release 1.0 it takes the fill pins and their
+registers, words 0 and 1 under the west column and words 2 and 3 under the
+east column. We counted its cells by kind in the placed layout of compact
+build 2 (``build/compact/3_place.def``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - cells in the band
+     - count
+     - area, um\ :sup:`2`
+   * - fill port registers of words 0 to 3 (``u_fill_port.*``)
+     - 532
+     - 194
+   * - hold and delay cells (``HB*``)
+     - 0
+     - 0
+   * - buffers
+     - 563
+     - 46
+   * - taps and end caps (``TAPCELL*``)
+     - 144
+     - 4
+   * - other cells
+     - 3,385
+     - 503
+   * - all, on 1,220 um\ :sup:`2` of rows
+     - 4,624
+     - 747
+
+They fit the 31 rows at a density of 0.612. The 69 rows of release 1.4's base
+hold 9,493 cells, 1,443 of 2,869 um\ :sup:`2` (0.503). Hold repair runs after
+placement, so the delay cells that it adds to the band come out of the room
+that is left. If the band ever needs more, the relief is the gaps between the
+SRAM pairs or moving cells out of the band, never a larger outline, since the
+next step passes 90%. The floorplan check reports the band's rows, cells and
+density at the placed stage and fails a density above 1.
+
+Placement density
+-----------------
+
+The placer pads every movable cell with one site on each side. The padded
+utilization is the placed cells and their padding over the rows outside the
+SRAMs and keep-outs, and the target density must cover it. Both are therefore
+derived with the outline and set in its file (``place_density``,
+``place_padding``). Release 1.0's outline keeps 0.62, which covers the padded
+0.594 of release 1.4's base. The derivative places at 0.75.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - compact build 2
+     - value
+   * - padded utilization at placement
+     - 0.728, from 8,583 um\ :sup:`2` of cells (294 fixed) and
+       1,519 um\ :sup:`2` of padding on 52,107 movable cells
+   * - global placement's target and minimum feasible density
+     - 0.75 and 0.7057
+   * - global placement's utilization and final overflow
+     - 70.43% and 0.0996
+   * - global routing
+     - no overflow, one gcell edge one track over its adjusted capacity
+       with free tracks left
+
+Compact build 1 placed at 0.72 and failed the floorplan check, because the
+padded utilization was above it. At the placed stage the check computes the
+padded utilization and fails a ``place_density`` below it. It then reads the
+placement log, and fails when the last global placement ran at another
+target or needed a density above its target. ``CHECK_PLACE_DENSITY`` stands
+in for the setting to try the check.
+
+Power grid
+----------
+
+Release 1.0's outline as built has two weak places. The west channel's M5
+strap of the pitch falls in an SRAM keep-out, so its VDD rails run 5.370 um
+past their last via on release 1.4's base, at (35.046, 195.750), with VSS at
+4.668 um elsewhere. The top rows of the centre lie above the last M6 strap.
+Release 1.4 keeps its grid, and its outline file bounds the overhang by what
+was built, 5.4 um. The derivative designs both out:
+
+- M5 straps are 0.12 um wide at a 5.4 um pitch with an offset of 2.7 um. The
+  core is 27 pitches wide, so 2.7 um remain at both core edges.
+- A row that ends at an SRAM keep-out gets a pair of M5 straps next to its
+  end, unless a strap of the pitch already stands within 1.08 um of it on the
+  rails' side. In compact build 2 pairs serve the ends at 19.960, 35.064,
+  53.944, 96.120 and 115.000 um, and the pitch serves the end at 130.104 um.
+- M6 straps run at a 10.8 um pitch, with one more pair along the north edge
+  at 183.818 um, so no row of the centre lies above the last M6 strap.
+
+A rail may run at most 3.0 um past its last via to M5
+(``rail_overhang_max``). The floorplan check follows every M1 and M2 rail to
+its via stacks, reports the worst end of each net and fails an end past the
+bound. The IR trace (``make ir-trace``) names the worst place on each rail
+and what sets it. In compact build 2 the worst VDD end is 2.916 um, at M2
+(2.160, 10.530), and the worst VSS end 2.700 um. The IR drop limit stays 3%
+on each rail at both grades.
+
+Spare clusters
+--------------
+
+The cluster count is derived again from the derivative's strips, by the rule
+of section Clusters: a row of 16 um disks along each channel (15.10 by
+174.86 um), two rows in the centre column (42.18 by 174.86 um) and one in the
+band (145.800 by 8.472 um). The placement stage measures the strips on the
+floorplan and ``spare_cluster_count`` gives 35 clusters. Compact build 2 placed
+678 spare cells in 35 clusters, and its placement log puts every unit above
+the rule's 90% (the banks at 100%). ``make check-spares`` on the routed layout
+gives the figures of record.
+
+Closure
+-------
+
+The RTL, the model and the bench are those of release 1.4 and do not change.
+Release 1.4's ``rtl`` and ``equiv`` checks compare its frozen layout with the
+current ``rtl/``, so any RTL change made for the derivative would break
+release 1.4's sign-off at both grades. The derivative therefore closes with
+physical levers only: floorplan, synthesis and placement settings, sizing,
+threshold voltage, clock tree, routing and ECO. A miss that only an RTL change
+could close is listed with the report that shows it.
+
+Every other figure of a base holds at both grades, as for release 1.3. The
+standard-cell power on the workload may be no higher than that of the same RTL
+built full-mask in release 1.0's outline (``make full-gds``) and measured the
+same way, so that the area is not bought with power.
+
+The derivative reads ``ID`` 0x434D0204, which the locked bench expects. It is
+a full-mask base, and this specification gives its revision field as 0x02
+(section Revision field). The two bases cannot be told apart by ``ID``, and a
+chip holds only one of them. Metal revisions come from one sequence across
+both bases, so the next metal-only release of either takes 0x03 (Prairie-CMB
+interface, section Registers).
+
+Views and sign-off
+------------------
+
+Every view file of the derivative is named ``prairie_cmb_compact``
+(``prairie_cmb_compact.lef``, ``prairie_cmb_compact.gds``, and the netlist,
+parasitics, Liberty and SDC files alike). The cell inside stays
+``prairie_cmb``, so a chip instantiates ``prairie_cmb`` with either view. The
+one layout is signed off at both grades, at 1.5 GHz under
+``prairie_cmb_compact`` and at 1.6 GHz under ``prairie_cmb_compact_1600``.
+``make signoff`` covers these two levels and release 1.4's.
+
 Verification
 ============
 
