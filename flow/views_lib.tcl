@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/settings.tcl
 load_stage 6_final
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
+set view [expr {[info exists ::env(VIEW_NAME)] && $::env(VIEW_NAME) ne "" ? $::env(VIEW_NAME) : "prairie_cmb"}]
 
 # CONSTRAINTS
 # The SDC's driving cell would hide the input transition, so it is left out while the SDC is
@@ -23,4 +24,4 @@ source $::env(ROUTER_TIMING_TCL)
 # MODEL
 # Without -for_timing the extracted wires reach only the SPEF, and the model would be timed without them.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-write_timing_model -library_name prairie_cmb_$corner -cell_name prairie_cmb $views/prairie_cmb_$corner.lib
+write_timing_model -library_name ${view}_$corner -cell_name prairie_cmb $views/${view}_$corner.lib

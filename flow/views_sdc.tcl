@@ -2,6 +2,7 @@ set platform $::env(PLATFORM_DIR)
 set views $::env(VIEWS_DIR)
 set mode $::env(VIEW_MODE)
 set view_sdc $::env(VIEW_SDC)
+set view [expr {[info exists ::env(VIEW_NAME)] && $::env(VIEW_NAME) ne "" ? $::env(VIEW_NAME) : "prairie_cmb"}]
 if {![info exists ::env(CMB_GRADE)]} {
   error "set CMB_GRADE to the grade of this SDC"
 }
@@ -21,10 +22,10 @@ foreach corner {SS FF} {
 }
 
 # ROUTED MACRO
-read_verilog $views/prairie_cmb.v
+read_verilog $views/$view.v
 link_design prairie_cmb
 foreach corner {SS FF} {
-  read_spef -corner $corner $views/prairie_cmb.spef
+  read_spef -corner $corner $views/$view.spef
 }
 
 # SCAN ENABLE IN SHIFT MODE

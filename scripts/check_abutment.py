@@ -6,6 +6,7 @@ from openroad import Design, Tech
 
 platform = os.environ["PLATFORM_DIR"]
 layout = os.environ.get("CHECK_DEF", "build/flow/6_final.def")
+abstract = os.environ.get("CHECK_LEF", "")
 failures = []
 
 
@@ -19,7 +20,10 @@ def finish():
     os._exit(1 if failures else 0)
 
 
-if not os.path.isfile(layout):
+if abstract and not os.path.isfile(abstract):
+    failures.append(f"no abstract {abstract}")
+    finish()
+if not abstract and not os.path.isfile(layout):
     failures.append(f"no layout {layout}")
     finish()
 
@@ -28,26 +32,46 @@ tech.readLef(f"{platform}/lef/asap7_tech_1x_201209.lef")
 for flavor in ("L", "SL", "R"):
     tech.readLef(f"{platform}/lef/asap7sc7p5t_28_{flavor}_1x_220121a.lef")
 tech.readLef(f"{platform}/lef/fakeram_256x64.lef")
-design = Design(tech)
-design.readDef(layout)
-block = design.getBlock()
-dbu = block.getDbUnitsPerMicron()
-die = block.getDieArea()
+
+# PIN SHAPES
+# The abstract stands with its lower left corner at the origin, and its pins are its only shapes.
+pins = {}
+supplies = set()
+if abstract:
+    tech.readLef(abstract)
+    master = tech.getDB().findMaster("prairie_cmb")
+    if master is None:
+        failures.append(f"{abstract} holds no macro prairie_cmb")
+        finish()
+    dbu = tech.getDB().getTech().getDbUnitsPerMicron()
+    die = odb.Rect(0, 0, master.getWidth(), master.getHeight())
+    for mterm in master.getMTerms():
+        boxes = []
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                if box.getTechLayer() is not None:
+                    boxes.append((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        pins[mterm.getName()] = boxes
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            supplies.add(mterm.getName())
+else:
+    design = Design(tech)
+    design.readDef(layout)
+    block = design.getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    for bterm in block.getBTerms():
+        boxes = []
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                boxes.append((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        pins[bterm.getName()] = boxes
 width = die.xMax() - die.xMin()
+print(f"{abstract or layout}: {width / dbu:.3f} x {(die.yMax() - die.yMin()) / dbu:.3f} um, {len(pins)} ports")
 
 
 def um(value):
     return f"{value / dbu:.3f}"
-
-
-# PIN SHAPES
-pins = {}
-for bterm in block.getBTerms():
-    boxes = []
-    for bpin in bterm.getBPins():
-        for box in bpin.getBoxes():
-            boxes.append((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-    pins[bterm.getName()] = boxes
 
 
 def partner(name):
@@ -87,12 +111,6 @@ print(f"{len(east_names)} east pins and their west partners compared")
 
 # SHAPES AT THE EDGES
 # Pins, routed wires and supply wires that reach the west or east edge of the die.
-net_owner = {}
-for bterm in block.getBTerms():
-    net = bterm.getNet()
-    if net:
-        net_owner[net.getName()] = bterm.getName()
-
 edge_shapes = {"west": [], "east": []}
 
 
@@ -105,37 +123,49 @@ def add_shape(owner, kind, layer, x0, y0, x1, y1):
 
 for name, boxes in pins.items():
     for layer, x0, y0, x1, y1 in boxes:
-        add_shape(name, "pin", layer, x0, y0, x1, y1)
+        add_shape(name, "supply" if name in supplies else "pin", layer, x0, y0, x1, y1)
 
-wire_nets = 0
-for net in block.getNets():
-    owner = net_owner.get(net.getName(), net.getName())
-    for swire in net.getSWires():
-        for sbox in swire.getWires():
-            if sbox.isVia():
-                continue
-            add_shape(owner, "supply" if net.isSpecial() else "wire", sbox.getTechLayer().getName(),
-                      sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())
-    wire = net.getWire()
-    if wire is None:
-        continue
-    reaches = False
-    paths = odb.dbWirePathItr()
-    path = odb.dbWirePath()
-    segment = odb.dbWirePathShape()
-    paths.begin(wire)
-    while paths.getNextPath(path):
-        while paths.getNextShape(segment):
-            shape = segment.shape
-            if shape.isVia():
-                continue
-            if shape.xMin() <= die.xMin() or shape.xMax() >= die.xMax():
-                reaches = True
-                add_shape(owner, "wire", shape.getTechLayer().getName(),
-                          shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-    wire_nets += reaches
-print(f"{len(edge_shapes['east'])} shapes on the east edge, {len(edge_shapes['west'])} on the west edge "
-      f"({wire_nets} routed nets reach an edge)")
+# The abstract's obstructions cover its whole outline on every layer, so they would touch at any
+# abutment. They are left out, and the layout mode judges the wires that they stand for.
+if abstract:
+    print(f"{len(edge_shapes['east'])} pin shapes on the east edge, {len(edge_shapes['west'])} on the west edge "
+          f"(obstructions not judged)")
+else:
+    net_owner = {}
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        if net:
+            net_owner[net.getName()] = bterm.getName()
+
+    wire_nets = 0
+    for net in block.getNets():
+        owner = net_owner.get(net.getName(), net.getName())
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if sbox.isVia():
+                    continue
+                add_shape(owner, "supply" if net.isSpecial() else "wire", sbox.getTechLayer().getName(),
+                          sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())
+        wire = net.getWire()
+        if wire is None:
+            continue
+        reaches = False
+        paths = odb.dbWirePathItr()
+        path = odb.dbWirePath()
+        segment = odb.dbWirePathShape()
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            while paths.getNextShape(segment):
+                shape = segment.shape
+                if shape.isVia():
+                    continue
+                if shape.xMin() <= die.xMin() or shape.xMax() >= die.xMax():
+                    reaches = True
+                    add_shape(owner, "wire", shape.getTechLayer().getName(),
+                              shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+        wire_nets += reaches
+    print(f"{len(edge_shapes['east'])} shapes on the east edge, {len(edge_shapes['west'])} on the west edge "
+          f"({wire_nets} routed nets reach an edge)")
 
 # ABUTTED PAIR
 # Instance B stands with its west edge on instance A's east edge. Touching shapes join, so a

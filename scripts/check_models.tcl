@@ -3,8 +3,9 @@ set scratch [expr {[info exists ::env(CHECK_SCRATCH)] ? $::env(CHECK_SCRATCH) : 
 set views [expr {[info exists ::env(MODELS_DIR)] ? $::env(MODELS_DIR) : "build/views"}]
 set corners [expr {[info exists ::env(MODELS_CORNERS)] ? $::env(MODELS_CORNERS) : "SS TT FF"}]
 set grades [expr {[info exists ::env(MODELS_GRADES)] ? $::env(MODELS_GRADES) : "1500 1600"}]
-set netlist $views/prairie_cmb.v
-set spef $views/prairie_cmb.spef
+set view [expr {[info exists ::env(VIEW_NAME)] && $::env(VIEW_NAME) ne "" ? $::env(VIEW_NAME) : "prairie_cmb"}]
+set netlist $views/$view.v
+set spef $views/$view.spef
 set limit_pct 3.0
 set floor_ps 2.0
 # Arcs shorter than this are held to floor_ps instead of limit_pct.
@@ -32,7 +33,7 @@ if {![info exists ::env(MODELS_CORNER)]} {
   if {![llength $grades] || ![llength $corners]} {
     fail "no grade or corner to compare"
   }
-  foreach file [concat $netlist $spef [lmap corner $corners { string cat $views/prairie_cmb_$corner.lib }]] {
+  foreach file [concat $netlist $spef [lmap corner $corners { string cat $views/${view}_$corner.lib }]] {
     if {![file exists $file]} {
       fail "missing $file"
     }
@@ -184,10 +185,10 @@ if {$side eq "flat"} {
   link_design prairie_cmb
   read_spef $spef
 } else {
-  read_liberty $views/prairie_cmb_$corner.lib
-  set cell [lindex [get_lib_cells prairie_cmb_$corner/prairie_cmb] 0]
+  read_liberty $views/${view}_$corner.lib
+  set cell [lindex [get_lib_cells ${view}_$corner/prairie_cmb] 0]
   if {$cell eq ""} {
-    fail "prairie_cmb_$corner.lib holds no cell prairie_cmb"
+    fail "${view}_$corner.lib holds no cell prairie_cmb in a library ${view}_$corner"
   }
   set names {}
   set declarations {}

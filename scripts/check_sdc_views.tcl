@@ -2,6 +2,7 @@ set platform $::env(PLATFORM_DIR)
 set scratch [expr {[info exists ::env(CHECK_SCRATCH)] ? $::env(CHECK_SCRATCH) : "build/check_sdc_views"}]
 set views [expr {[info exists ::env(MODELS_DIR)] ? $::env(MODELS_DIR) : "build/views"}]
 set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/6_final.def"}]
+set view [expr {[info exists ::env(VIEW_NAME)] && $::env(VIEW_NAME) ne "" ? $::env(VIEW_NAME) : "prairie_cmb"}]
 set grades [string map {: " "} [expr {[info exists ::env(SDC_GRADES)] ? $::env(SDC_GRADES) : "1500:prairie_cmb 1600:prairie_cmb_1600"}]]
 set limit_ps 0.5
 file mkdir $scratch
@@ -40,7 +41,7 @@ if {![info exists ::env(SDC_SESSION)]} {
   if {![dict size $grades]} {
     fail "no grade to check"
   }
-  set files [list $views/prairie_cmb.v $views/prairie_cmb.spef constraints/func.sdc]
+  set files [list $views/$view.v $views/$view.spef constraints/func.sdc]
   dict for {grade prefix} $grades {
     lappend files $views/${prefix}_func.sdc $views/${prefix}_shift.sdc
     set run [signoff_run $grade]
@@ -272,10 +273,10 @@ foreach corner $corner_list {
 set prefix [dict get $grades $grade]
 set sdc $views/${prefix}_$mode.sdc
 if {$mode eq "func"} {
-  read_verilog $views/prairie_cmb.v
+  read_verilog $views/$view.v
   link_design prairie_cmb
   foreach corner $corner_list {
-    read_spef -corner $corner $views/prairie_cmb.spef
+    read_spef -corner $corner $views/$view.spef
   }
 } else {
   set run $::env(SIGNOFF_RUN)
