@@ -40,7 +40,8 @@ include tools/checks_power.mk
         base base-missing eco-metal metal-bad \
         recover-bad gds views picture \
         $(foreach stage,floorplan pdn place cts grt route eco recover finish gds,full-$(stage) compact-$(stage)) \
-        check-generated check-generated-layout compact-check-floorplan compact-checks early signoff power-breakdown ir-trace checks check-floorplan check-chains check-spares check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
+        check-generated check-generated-layout compact-check-floorplan compact-checks compact-views \
+        compact-check-models compact-check-lef compact-check-sdc compact-check-abutment early signoff power-breakdown ir-trace checks check-floorplan check-chains check-spares check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
 
 all: gds
 
@@ -171,6 +172,29 @@ views: gds
 	  done; \
 	done
 
+# The compact derivative's views, under names of their own; the cell inside stays prairie_cmb.
+COMPACT_VIEWS_DIR := build/compact_views
+COMPACT_VIEW := prairie_cmb_compact
+COMPACT_SDC_GRADES := 1500:prairie_cmb_compact 1600:prairie_cmb_compact_1600
+COMPACT_LAYOUT ?= $(COMPACT_BUILD)/6_final.def
+COMPACT_SIGNOFF_RUN_1500 ?= build/signoff/prairie_cmb_compact
+COMPACT_SIGNOFF_RUN_1600 ?= build/signoff/prairie_cmb_compact_1600
+COMPACT_FLOW_ENV = VIEW_NAME=$(COMPACT_VIEW) FLOW_BUILD=$(COMPACT_BUILD) FLOW_OUTLINE=compact VIEWS_DIR=$(COMPACT_VIEWS_DIR)
+COMPACT_CHECK_ENV = env PLATFORM_DIR=$(PLATFORM_DIR) CHECK_DEF=$(COMPACT_LAYOUT) VIEW_NAME=$(COMPACT_VIEW)
+
+compact-views: compact-gds
+	mkdir -p $(COMPACT_VIEWS_DIR)
+	$(COMPACT_FLOW_ENV) $(PNR) flow/views.tcl $(COMPACT_VIEWS_DIR)/views.log
+	for corner in SS TT FF; do \
+	  $(COMPACT_FLOW_ENV) VIEW_CORNER=$$corner $(PNR) flow/views_lib.tcl $(COMPACT_VIEWS_DIR)/views_$$corner.log || exit 1; \
+	done
+	for grade in $(COMPACT_SDC_GRADES); do \
+	  for mode in func shift; do \
+	    $(COMPACT_FLOW_ENV) CMB_GRADE=$${grade%%:*} VIEW_MODE=$$mode VIEW_SDC=$(COMPACT_VIEWS_DIR)/$${grade#*:}_$$mode.sdc \
+	      sta -no_splash -exit flow/views_sdc.tcl > $(COMPACT_VIEWS_DIR)/views_$${grade%%:*}_$$mode.log 2>&1 || exit 1; \
+	  done; \
+	done
+
 picture:
 	PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_CHANGES=$(RELEASE_CHANGES) PICTURE_PNG=runs/layout.png $(PYTHON_EXE) flow/picture.py
 
@@ -221,6 +245,23 @@ check-lef:
 check-sdc:
 	$(CHECK_ENV) CHECK_SCRATCH=build/check_sdc_views MODELS_DIR=$(VIEWS_DIR) SDC_GRADES="$(SDC_GRADES)" \
 	  SIGNOFF_RUN_1500=$(SIGNOFF_RUN_1500) SIGNOFF_RUN_1600=$(SIGNOFF_RUN_1600) sta -no_splash -exit scripts/check_sdc_views.tcl
+
+# The compact views against the compact layout, and its abstract against release 1.4's (the same ports,
+# edges, layers and order; south and north pins may move along their edge).
+compact-check-models:
+	$(COMPACT_CHECK_ENV) CHECK_SCRATCH=build/check_models_compact MODELS_DIR=$(COMPACT_VIEWS_DIR) sta -no_splash -exit scripts/check_models.tcl
+
+compact-check-lef:
+	$(COMPACT_CHECK_ENV) CHECK_LEF=$(COMPACT_VIEWS_DIR)/$(COMPACT_VIEW).lef CHECK_REFERENCE_LEF=$(VIEWS_DIR)/prairie_cmb.lef \
+	  CHECK_RELEASE10=edges openroad -python -no_splash scripts/check_lef_view.py
+
+compact-check-sdc:
+	$(COMPACT_CHECK_ENV) CHECK_SCRATCH=build/check_sdc_views_compact MODELS_DIR=$(COMPACT_VIEWS_DIR) SDC_GRADES="$(COMPACT_SDC_GRADES)" \
+	  SIGNOFF_RUN_1500=$(COMPACT_SIGNOFF_RUN_1500) SIGNOFF_RUN_1600=$(COMPACT_SIGNOFF_RUN_1600) sta -no_splash -exit scripts/check_sdc_views.tcl
+
+compact-check-abutment:
+	$(COMPACT_CHECK_ENV) openroad -python -no_splash scripts/check_abutment.py
+	$(COMPACT_CHECK_ENV) CHECK_LEF=$(COMPACT_VIEWS_DIR)/$(COMPACT_VIEW).lef openroad -python -no_splash scripts/check_abutment.py
 
 # The spare check exempts the spares that a metal-only change list uses (CHANGES, the release's by default).
 check-spares:
