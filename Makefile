@@ -9,6 +9,9 @@ THREADS ?= 8
 STAGE := scripts/run_stage.sh
 RTL := $(wildcard rtl/*.sv)
 FULL_BUILD := build/full
+# CI runs the RTL checks once, since both layouts share the RTL, and splits the threads between the
+# two layout builds.
+CI_LAYOUT_THREADS ?= 6
 CI_STEPS := test-generated test-model test-function test-lanes2 test-layout test-floorplan test-early test-routed test-equiv
 
 # LAYOUT CHECKS
@@ -334,16 +337,23 @@ ir-trace:
 	  $(IR_NEW_RUN) $(IR_NEW_RUN)/layout/final.def $(CHECK_THREADS)
 
 # SIGN-OFF
-early: base
+early: base compact-place
 	signoff run signoff/prairie_cmb.toml --early $(BASE)/3_place.def --out build/signoff/early
 	signoff run signoff/prairie_cmb_1600.toml --early $(BASE)/3_place.def --out build/signoff/early-1600
+	signoff run signoff/prairie_cmb_compact.toml --early $(COMPACT_BUILD)/3_place.def --out build/signoff/early-compact
+	signoff run signoff/prairie_cmb_compact_1600.toml --early $(COMPACT_BUILD)/3_place.def --out build/signoff/early-compact-1600
 
 # Both grades judge the one layout, each into its own folder (build/signoff/NAME).
-signoff: gds synth
+# Release 1.4 and the compact derivative, each level into its own folder (build/signoff/NAME).
+signoff: gds compact-gds synth
 	signoff run signoff/prairie_cmb.toml -j $(THREADS)
 	signoff run signoff/prairie_cmb_1600.toml -j $(THREADS)
+	signoff run signoff/prairie_cmb_compact.toml -j $(THREADS)
+	signoff run signoff/prairie_cmb_compact_1600.toml -j $(THREADS)
 	$(MAKE) checks views
 	$(MAKE) check-models check-lef check-sdc
+	$(MAKE) compact-checks compact-views
+	$(MAKE) compact-check-models compact-check-lef compact-check-sdc compact-check-abutment
 
 # METAL-ONLY ECO
 # make eco-metal CHANGE=FILE METAL_BUILD=FOLDER rewires the routed base in metal and vias alone, into
@@ -418,24 +428,33 @@ test-function:
 test-lanes2:
 	$(MAKE) sim-lanes2
 
+# The two layouts build side by side: the base and its metal-only stage, and the compact derivative.
 test-layout:
-	$(MAKE) gds
+	$(MAKE) synth
+	$(MAKE) -j 2 gds compact-gds THREADS=$(CI_LAYOUT_THREADS)
 
 test-floorplan:
 	$(MAKE) check-floorplan check-chains check-generated-layout
+	$(MAKE) compact-check-floorplan
+	$(MAKE) check-chains $(COMPACT_CHECKS)
 
 test-early:
 	signoff run signoff/prairie_cmb.toml --early $(BASE)/3_place.def --out build/signoff/ci-early
 	signoff run signoff/prairie_cmb_1600.toml --early $(BASE)/3_place.def --out build/signoff/ci-early-1600
+	signoff run signoff/prairie_cmb_compact.toml --early $(COMPACT_BUILD)/3_place.def --out build/signoff/ci-early-compact
+	signoff run signoff/prairie_cmb_compact_1600.toml --early $(COMPACT_BUILD)/3_place.def --out build/signoff/ci-early-compact-1600
 
 test-routed:
 	signoff run signoff/prairie_cmb.toml -j $(THREADS) --only placement,macros,grid,routing,slack,constrained,sdc,exceptions --out build/signoff/ci-layout
 	signoff run signoff/prairie_cmb_1600.toml -j $(THREADS) --only slack,constrained,sdc,exceptions --out build/signoff/ci-layout-1600
+	signoff run signoff/prairie_cmb_compact.toml -j $(THREADS) --only placement,macros,grid,routing,slack,constrained,sdc,exceptions --out build/signoff/ci-layout-compact
+	signoff run signoff/prairie_cmb_compact_1600.toml -j $(THREADS) --only slack,constrained,sdc,exceptions --out build/signoff/ci-layout-compact-1600
 
 # CI proves the synthesized netlist, and sign-off's own check judges the routed one.
 test-equiv:
 	$(MAKE) equiv
 	signoff run signoff/prairie_cmb.toml -j $(THREADS) --only equiv --out build/signoff/ci-equiv
+	signoff run signoff/prairie_cmb_compact.toml -j $(THREADS) --only equiv --out build/signoff/ci-equiv-compact
 
 clean:
-	rm -rf build/synth build/flow build/full build/views $(BASE_TREE)
+	rm -rf build/synth build/flow build/full build/compact build/views build/compact_views $(BASE_TREE)
