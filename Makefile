@@ -41,7 +41,7 @@ include tools/checks_power.mk
 
 .PHONY: all test $(CI_STEPS) model formal survivors sim sim-lanes2 synth units equiv \
         base base-missing eco-metal metal-bad \
-        recover-bad gds views picture \
+        recover-bad gds views picture compact-picture \
         $(foreach stage,floorplan pdn place cts grt route eco recover finish gds,full-$(stage) compact-$(stage)) \
         check-generated check-generated-layout compact-check-floorplan compact-checks compact-views \
         compact-check-models compact-check-lef compact-check-sdc compact-check-abutment early signoff power-breakdown ir-trace checks check-floorplan check-chains check-spares check-clock check-vt check-abutment check-power check-models check-lef check-sdc clean
@@ -201,6 +201,9 @@ compact-views: compact-gds
 picture:
 	PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_CHANGES=$(RELEASE_CHANGES) PICTURE_PNG=runs/layout.png $(PYTHON_EXE) flow/picture.py
 
+compact-picture:
+	PICTURE_DEF=$(COMPACT_BUILD)/6_final.def PICTURE_CHANGES= PICTURE_PNG=runs/layout_compact.png $(PYTHON_EXE) flow/picture.py
+
 # PROJECT CHECKS
 # The clock and power checks judge each grade in GRADES, each in a folder of its own.
 GRADES ?= 1500 1600
@@ -290,16 +293,19 @@ check-generated:
 	cmp $(GENERATED)/lead_spread.svh formal/survivors/lead_spread.svh
 	@echo "GENERATED PASS: the grade's design description, the bench cases and the survivors' table"
 
-# The base's fingerprint and the release's scan stitches are written from the routed base.
-check-generated-layout: base
+# The bases' fingerprints and the release's scan stitches are written from the routed layouts.
+COMPACT_FINGERPRINT := flow/fingerprint_compact20.txt
+check-generated-layout: base compact-gds
 	mkdir -p $(GENERATED)
 	python3 scripts/fingerprint.py write $(BASE)/6_final.def $(GENERATED)/fingerprint_release13.txt
 	cmp $(GENERATED)/fingerprint_release13.txt $(FINGERPRINT)
+	python3 scripts/fingerprint.py write $(COMPACT_BUILD)/6_final.def $(GENERATED)/fingerprint_compact20.txt
+	cmp $(GENERATED)/fingerprint_compact20.txt $(COMPACT_FINGERPRINT)
 	env PLATFORM_DIR=$(PLATFORM_DIR) STITCH_DEF=$(BASE)/6_final.def STITCH_SCRATCH=$(GENERATED)/scan_stitch \
 	  STITCH_OUT=$(GENERATED)/release14_scan.txt openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/scan_stitch.tcl \
 	  > $(GENERATED)/scan_stitch.log 2>&1 || { tail -20 $(GENERATED)/scan_stitch.log; exit 1; }
 	cmp $(GENERATED)/release14_scan.txt flow/release14_scan.txt
-	@echo "GENERATED PASS: the base's fingerprint and the scan stitches"
+	@echo "GENERATED PASS: both bases' fingerprints and the scan stitches"
 
 # COMPACT DERIVATIVE CHECKS
 # The same checks on the compact layout, in folders of their own; it has no change list.

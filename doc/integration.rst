@@ -258,3 +258,45 @@ as follows.
 The chip's floorplan, pin plan and constraints therefore stay as they are.
 The chip's GDS merge and its timing must take the new GDS, netlist,
 parasitics and Liberty models.
+
+Compact derivative
+==================
+
+Release 2.0 adds a second physical view of the same module, the compact
+derivative: release 1.4's RTL built full-mask in a 150.120 by 187.650 um
+outline (Prairie-CMB specification, section Compact derivative). A chip takes
+one of the two views for all its instances, and the two are not
+interchangeable. Their outlines differ, and so do the x places of the south
+and north pins, which keep their edges, layers and order. The west and east
+descriptor pins keep the same y offsets in both, so instances of the
+derivative abut west to east as release 1.4's do, and the array pitch shrinks
+to the derivative's width and height. Function, cycles, registers and ``ID``
+(0x434D0204) are the same, so software cannot tell the two apart, and the
+chip's records must say which view it holds.
+
+``make compact-views`` writes the derivative's views into
+``build/compact_views`` under the name ``prairie_cmb_compact``. The cell in
+every view stays ``prairie_cmb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - release 1.4 view
+     - compact derivative view
+   * - ``prairie_cmb.gds``, ``.lef``, ``.v``, ``.spef``
+     - ``prairie_cmb_compact.gds``, ``.lef``, ``.v``, ``.spef``
+   * - ``prairie_cmb_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``prairie_cmb_compact_SS.lib``, ``_TT.lib``, ``_FF.lib``
+   * - ``prairie_cmb_func.sdc``, ``prairie_cmb_shift.sdc``
+     - ``prairie_cmb_compact_func.sdc``, ``prairie_cmb_compact_shift.sdc``
+   * - ``prairie_cmb_1600_func.sdc``, ``prairie_cmb_1600_shift.sdc``
+     - ``prairie_cmb_compact_1600_func.sdc``, ``prairie_cmb_compact_1600_shift.sdc``
+
+The derivative's views are checked as release 1.4's are
+(``make compact-check-models``, ``compact-check-sdc``,
+``compact-check-abutment``). ``make compact-check-lef`` holds its abstract to
+release 1.4's: the same ports, directions, edges, layers and order of pins
+along each edge. Its scan chains are stitched by the same flow, 16 ``clk``
+chains of 676 or 677 flops and one ``s_axi_aclk`` chain of 97, in the order
+of its own routed netlist.
