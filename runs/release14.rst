@@ -408,3 +408,111 @@ What was not run
   row worse than the routed layout (by up to 20 ps), but for hold at FF five
   rows were up to 2.7 ps better in the estimate than measured, so the
   estimate is not a bound.
+
+Release 1.4.1: the 1.6 GHz record
+=================================
+
+Release 1.4's sign-off at 1.6 GHz ran eleven bench runs, not twelve. The
+grade's design description, ``design_1600.json``, is written from
+``design.json`` by ``scripts/grade_design.py``, and the committed copy had
+not been written again when release 1.4 added ``+test=flags``, so
+``signoff/release14_1600.txt`` shows 15 bench items and 22 gatesim items
+against 16 and 24 at 1.5 GHz. The layout was not in question, but the record
+was. The copy is now written again, and ``make check-generated``, the first
+step of ``make test``, compares it and every other generated description with
+its generator. On release 1.4's stale copy it stopped:
+
+::
+
+    python3 scripts/grade_design.py --check
+    design_1600.json differs from what scripts/grade_design.py writes from design.json
+    make: *** [Makefile:239: check-generated] Error 1
+
+With the flags run in, the 1.6 GHz bench fails it. The run's ``sweep_clear``
+writes ``CLEAR`` and sends a drop a set number of ``clk`` edges after a
+reference edge, and expects exactly one offset to meet the clear. At 1.5 GHz
+the two clocks stand at almost exactly 2 to 1, and the ``CLEAR`` always
+reaches the core seven edges after the reference. At 625 ps the ratio is 2.13,
+and the request crosses three or four ``clk`` edges after the reference
+depending on the phase, which the bench's 60 to 600 ps window does not pin.
+Offsets 4 and 5 then both meet the clear (``4:10 5:10``, flag and counter),
+and the run fails. A trace of both offsets at both periods showed the
+``CLEAR`` and the drop in the same cycle each time, with the flag set and the
+counter at 0, which is the interface's outcome for that meeting, and no cycle
+of the run at either period in which a flag disagreed with its counter. The
+design is right and the bench's timing assumption is not. The bench is locked,
+so the run is listed in ``tb/pending`` at both 1.6 GHz levels, together with
+coverage and mutants, which need every run to pass and are measured at
+1.5 GHz on the same RTL.
+
+The rerun also settled the ``frozen`` check's ``cells_removed`` 2. The two
+cells are the revision ties that release 1.4 frees,
+``u_revision.g_bit[0].u_high`` and ``u_revision.g_bit[1].u_low``. The change
+list broke their outputs and gave them no net, so the final netlist wrote
+them with no connection at all, and the check counted them as removed. Every
+unused tie of the base drives a net of its own with no load, so the change
+list now gives each freed tie one (``eco14_revision_0_free``,
+``eco14_revision_1_free``), and the metal-only stage refuses a list that
+leaves any pin on no net. The DEF gains the two nets and nothing else, and
+the GDS is the same layout (klayout's layout comparison finds no difference).
+The GDS is now written without time stamps, so a DEF always gives the same
+bytes.
+
+Commit cef3598 was cloned with an empty ``build/``. ``make base`` built the
+release 1.3 tree and matched its fingerprint (``fdb4b678...``), and
+``make gds`` gave the release DEF ``f00e32a5...``, byte for byte the working
+build's, and the GDS ``14943057...``, which a second write of the same DEF
+repeats. ``make signoff`` then gave:
+
+::
+
+    SIGNOFF PASS prairie_cmb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN prairie_cmb_1600 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+
+``frozen`` now reports ``cells_removed`` 0, with 0 changes of base layers,
+pins and outline and 42 nets rerouted. At 1.6 GHz the bench has 16 items and
+gatesim 24, and only the ``flags`` items fail (``signoff/release141_make.txt``,
+``release141_1600_make.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 1.6 GHz, ``prairie_cmb_1600``
+     - release 1.4 record
+     - release 1.4.1 rerun
+   * - bench items
+     - 15 (no ``flags``)
+     - 16, ``flags`` listed
+   * - gatesim items
+     - 22
+     - 24, ``flags`` on both netlists listed
+   * - setup at SS
+     - +11.1 ps
+     - +11.1 ps
+   * - hold at FF
+     - +6.5 ps
+     - +6.5 ps
+   * - total power on the workload (TT)
+     - 159.3 mW
+     - 159.3 mW
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, the listed ``flags`` items
+
+In the same clone, ``signoff run --release`` at 1.6 GHz, with its own
+``--out``, failed only on the listed items, since the release bars take no
+open item (``signoff/release141_1600.txt``):
+
+::
+
+    SIGNOFF FAIL prairie_cmb_1600 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+
+``signoff run --record`` at 1.6 GHz then wrote its 17 figures to
+``runs/signoff.csv`` (SIGNOFF OPEN on the same four items), and they equal
+release 1.4's rows, so the file is unchanged. Every project check and view
+check passed at both grades in the clone (``signoff/release141_checks.txt``).
+Release 1.4's 1.6 GHz grade is therefore not signed off: its layout, timing,
+power and every other check pass, and the bench's ``flags`` run stays open
+until the locked bench is corrected. Release 1.4.1 is declared on commit
+cef3598, with the layout of release 1.4 and these records.
