@@ -282,6 +282,9 @@ checks: gds
 # The release 1.0 pin table and the release 1.2 fingerprint come from layouts that no target
 # rebuilds, so they are not compared here.
 GENERATED := build/generated
+design_1600.json: design.json scripts/grade_design.py
+	python3 scripts/grade_design.py
+
 check-generated:
 	python3 scripts/grade_design.py --check
 	rm -rf $(GENERATED) && mkdir -p $(GENERATED)/cases
