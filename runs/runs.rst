@@ -339,6 +339,38 @@ the router's violations, and area is the placed standard-cell area.
      - n/a
      - 0
      - 8,691
+   * - release141
+     - release 1.4's layout with the freed ties on nets, ``make signoff``: 1.5 GHz PASS, 1.6 GHz OPEN (listed ``flags`` run)
+     - +45.1, +11.1 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - n/a
+     - 0
+     - 8,691
+   * - release141
+     - sign-off ``--release`` at 1.6 GHz, FAIL on the listed ``flags`` run only
+     - +11.1
+     - 0
+     - +6.5
+     - n/a
+     - 0
+     - 8,691
+   * - compact1
+     - compact derivative, target density 0.72, stopped at power recovery
+     - +6.6 (global route), -0.72 after ECO
+     - -0.7
+     - +7.2
+     - 1 edge, 1 track
+     - 0
+     - 8,561
+   * - compact2
+     - compact derivative, target density 0.75 and rail-end straps, GDS; sign-off 1.5 GHz, all checks but ``record``
+     - +7.0 (global route), +7.2 after ECO; +52.8 (sign-off, 1.5 GHz)
+     - 0
+     - +6.9
+     - 1 edge, 1 track
+     - 0
+     - 8,756
 
 Records
 =======
@@ -369,3 +401,6 @@ Records
   clock arrival and hold at FF, and the scan checks reading the change list.
 - ``release14.rst``: release 1.4, the sticky drop flags as a metal-only
   release of release 1.3, with the path budget beside the measured slack.
+- ``release20.rst``: release 2.0, the compact derivative: the outline, the
+  floorplan runs that decided it, and the derivative against release 1.4 and
+  a full-mask build of the same RTL in release 1.0's outline.
