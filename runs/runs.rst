@@ -364,13 +364,29 @@ the router's violations, and area is the placed standard-cell area.
      - 0
      - 8,561
    * - compact2
-     - compact derivative, target density 0.75 and rail-end straps, GDS; sign-off 1.5 GHz, all checks but ``record``
+     - compact derivative, target density 0.75 and rail-end straps, GDS; sign-off 1.5 GHz PASS, 1.6 GHz OPEN (listed ``flags`` run)
      - +7.0 (global route), +7.2 after ECO; +52.8 (sign-off, 1.5 GHz)
      - 0
      - +6.9
      - 1 edge, 1 track
      - 0
      - 8,756
+
+Generated files
+===============
+
+Every committed file that a script writes is written again and compared in
+CI: ``design_1600.json`` (``scripts/grade_design.py``), the bench cases in
+``tests/cases`` (``model/gen_cases.py``) and the survivors' table
+``formal/survivors/lead_spread.svh`` (``lead_spread.py``) by ``make
+check-generated``, the first CI step, and the fingerprints of both bases
+(``scripts/fingerprint.py``) and the release's scan stitches
+(``flow/release14_scan.txt``, ``scripts/scan_stitch.tcl``) by ``make
+check-generated-layout`` once both layouts are built. Two are not compared,
+because no target builds the layout they come from: the release 1.0 pin table
+``flow/pins_release10.txt`` (``scripts/record_pins.py`` on release 1.0's
+routed DEF) and ``flow/fingerprint_release12.txt`` (release 1.2's base). The
+hand-off SDCs and views are written into ``build/`` and never committed.
 
 Records
 =======
