@@ -13,6 +13,40 @@ before, beside it.
    :width: 300
    :alt: routed layout of the compact derivative
 
+Release build
+=============
+
+Commit 4046786 was cloned with an empty ``build/``. ``make synth`` and then
+``make -j 2 gds compact-gds`` built both layouts side by side. The release
+1.3 base matched its fingerprint, the release 1.4 DEF (``f00e32a5...``) and
+the compact DEF (``8df63bb5...``) are byte for byte the working builds', and
+``make signoff`` judged all four levels and ran every project and view check
+of both layouts, all of which passed (``signoff/release20_checks.txt``):
+
+::
+
+    SIGNOFF PASS prairie_cmb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN prairie_cmb_1600 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS prairie_cmb_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN prairie_cmb_compact_1600 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 1.6 GHz levels are open only on the bench's listed ``flags`` run and the
+coverage, mutant and gatesim items that need it (``tb/pending``,
+``runs/release14.rst``). ``signoff run --release`` for each level, each with
+its own ``--out``, then gave:
+
+::
+
+    SIGNOFF PASS prairie_cmb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL prairie_cmb_1600 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS prairie_cmb_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL prairie_cmb_compact_1600 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The runs' outputs are in ``signoff/release20_*``. A second clean clone of
+4857036 (the same design files and the README) ran ``.ci/run`` with an empty
+``HOME`` beside these runs: all 9 steps passed in 63 min 56 s, against CI's
+3-hour limit.
+
 Outline
 =======
 

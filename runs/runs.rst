@@ -371,6 +371,22 @@ the router's violations, and area is the placed standard-cell area.
      - 1 edge, 1 track
      - 0
      - 8,756
+   * - release20
+     - clean clone, ``make signoff`` at four levels: both 1.5 GHz PASS, both 1.6 GHz OPEN (listed ``flags`` run)
+     - compact +52.8, +11.1; release 1.4 +45.1, +11.1 (sign-off)
+     - 0
+     - +6.9, +6.5 (sign-off)
+     - n/a
+     - 0
+     - 8,756; 8,691
+   * - release20
+     - sign-off ``--release`` at four levels: both 1.5 GHz PASS, both 1.6 GHz FAIL on the listed items only
+     - as above
+     - 0
+     - as above
+     - n/a
+     - 0
+     - 8,756; 8,691
 
 Generated files
 ===============
