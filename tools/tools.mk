@@ -51,6 +51,9 @@ SIM_LANES2_RUN = $(SIM) sim $(RTL_FILES) $(SRAM_MODEL) -v $(CELL_MODELS) tb/prai
 SIM_LANES2 = $(MAKE) --no-print-directory $(SRAM_MODEL) $(CELL_MODELS) && \
              SIM_DIR=$(SIM_DIR)/lanes2 SIM_RUN="$(SIM_LANES2_RUN)" BENCH_PLUSARGS="+test=workload +test=masks" tools/bench.sh
 
+# The bench on a patched copy of the RTL: $(call SIM_COPY_RUN,FOLDER) for the folder that holds the copy
+SIM_COPY_RUN = $(SIM) sim $(patsubst rtl/%,$(1)/%,$(RTL_FILES)) $(SRAM_MODEL) -v $(CELL_MODELS) $(BENCH_FILES) -I tb --timescale 1ns/1ps --top $(BENCH_TOP) --seed $(SEED)
+
 $(SRAM_MODEL): $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 	mkdir -p $(@D)
 	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
