@@ -262,6 +262,20 @@ int desc_sample_edge = -1;
 logic meeting_allowed = 1'b0;
 int meeting_edge = -1;
 
+// aclk edge of the last write's AW and W handshake, and the clk edge that first samples its request
+realtime write_fire_time = 0.0;
+logic write_fire_open = 1'b0;
+int request_edge = -1;
+realtime request_gap = 0.0;
+
+always @(posedge clk) begin
+  if (write_fire_open) begin
+    write_fire_open = 1'b0;
+    request_edge = int'(edge_count);
+    request_gap = $realtime - write_fire_time;
+  end
+end
+
 initial begin
   for (int t = 0; t < 2; t++) begin
     tile_state[t] = TILE_RESET;
@@ -661,6 +675,7 @@ int access_r_edge [MAX_ACCESSES];
 int axi_low_edges = 0;
 int axi_high_edges = 0;
 logic axi_busy = 1'b0;
+logic write_fired = 1'b0;
 access_t axi_now;
 int axi_id = 0;
 int axi_age = 0;
@@ -762,6 +777,7 @@ always @(posedge s_axi_aclk) begin : axi_side
 
     if (axi_busy) begin
       axi_age++;
+      write_fired = aw_done && w_done;
       if (aw_pending && s_axi_awready === 1'b1) begin
         aw_pending = 1'b0;
         aw_done = 1'b1;
@@ -769,6 +785,10 @@ always @(posedge s_axi_aclk) begin : axi_side
       if (w_pending && s_axi_wready === 1'b1) begin
         w_pending = 1'b0;
         w_done = 1'b1;
+      end
+      if (!write_fired && aw_done && w_done) begin
+        write_fire_time = $realtime;
+        write_fire_open = 1'b1;
       end
       if (ar_pending && s_axi_arready === 1'b1) begin
         ar_pending = 1'b0;
@@ -2123,64 +2143,101 @@ task automatic first_status(logic [1:0] value, string what);
 endtask
 
 // Drops at clk edge ref + offset against a CLEAR of the flag whose access starts at the aclk edge just before ref.
-// The access starts only where a clk edge follows the aclk edge by 60 to 600 ps, because the two clocks drift by
-// 1 ps a cycle and a crossing that meets a clk edge would move the clear by a cycle between tries.
+// The CLEAR's request is first sampled at clk edge ref + crossing, and crossing moves by one between tries with the
+// phase of the two clocks unless their periods are exactly 2 to 1. Each outcome is therefore judged by the drop's
+// distance from that edge, and one distance must give the meeting in every try. A try is repeated where that edge
+// lies within 60 ps of the aclk edge of the handshake, since the sampling cycle is then a race in the simulation.
 task automatic sweep_clear(int flag, int first, int last, string what);
   int id;
   int ref_edge;
-  int state;
-  int seen;
-  int early;
+  int tries;
   int dropped_edge;
+  int meeting;
+  int early;
+  int seen;
+  int late;
+  int repeated;
+  int distance [$];
+  logic [1:0] outcome [$];
+  logic expected_flag;
+  int expected_count;
   realtime start;
   realtime phase;
+  realtime period;
   logic [31:0] status;
   logic [31:0] count;
   string outcomes;
-  state = 0;
-  seen = 0;
-  early = 0;
+  string crossings;
   outcomes = "";
+  crossings = "";
+  repeated = 0;
+  period = clk_period_ns;
   for (int offset = first; offset <= last; offset++) begin
+    tries = 0;
     do begin
+      do begin
+        @(posedge s_axi_aclk);
+        start = $realtime;
+        @(posedge clk);
+        phase = $realtime - start;
+      end while (phase < 0.06 || phase > 0.6);
+      @(negedge s_axi_aclk);
+      axi_start(ACCESS_WRITE, REG_CLEAR, 32'(1 << (2 + flag)), 4'hF, 0, 0, 0, id);
       @(posedge s_axi_aclk);
-      start = $realtime;
       @(posedge clk);
-      phase = $realtime - start;
-    end while (phase < 0.06 || phase > 0.6);
-    @(negedge s_axi_aclk);
-    axi_start(ACCESS_WRITE, REG_CLEAR, 32'(1 << (2 + flag)), 4'hF, 0, 0, 0, id);
-    @(posedge s_axi_aclk);
-    @(posedge clk);
-    ref_edge = int'(edge_count);
-    cycles(offset - 1);
-    if (flag == 0)
-      push_junk(0, 1, 1'b0);
-    else
-      push_free_desc(image_first[0] + 1, 0, 1'b1);
-    axi_wait(id);
-    cycles(8);
-    dropped_edge = flag == 0 ? fill_sample_edge : desc_sample_edge;
-    if (dropped_edge - ref_edge != offset)
-      fail($sformatf("bench fault: %s drop at offset %0d, meant for %0d", what, dropped_edge - ref_edge, offset));
-    read_value(REG_STATUS, status);
-    read_value(flag == 0 ? REG_FILL_DROPS : REG_DESC_DROPS, count);
+      ref_edge = int'(edge_count);
+      cycles(offset - 1);
+      if (flag == 0)
+        push_junk(0, 1, 1'b0);
+      else
+        push_free_desc(image_first[0] + 1, 0, 1'b1);
+      axi_wait(id);
+      cycles(8);
+      dropped_edge = flag == 0 ? fill_sample_edge : desc_sample_edge;
+      if (dropped_edge - ref_edge != offset)
+        fail($sformatf("bench fault: %s drop at offset %0d, meant for %0d", what, dropped_edge - ref_edge, offset));
+      read_value(REG_STATUS, status);
+      read_value(flag == 0 ? REG_FILL_DROPS : REG_DESC_DROPS, count);
+      tries++;
+    end while ((request_gap < 0.06 || request_gap > period - 0.06) && tries < 8);
+    if (request_gap < 0.06 || request_gap > period - 0.06)
+      fail($sformatf("bench fault: %s CLEAR at offset %0d sampled %.3f ns after its handshake in %0d tries", what,
+                     offset, request_gap, tries));
+    repeated += tries - 1;
+    distance.push_back(offset - (request_edge - ref_edge));
+    outcome.push_back({status[10 + flag], count == 1});
+    if (count > 1)
+      fail($sformatf("%s: drop at offset %0d against its CLEAR left the counter at %0d", what, offset, count));
     outcomes = {outcomes, $sformatf(" %0d:%b%0d", offset, status[10 + flag], count)};
-    if (status[10 + flag] === 1'b0 && count == 0 && state == 0) begin
+    crossings = {crossings, $sformatf(" %0d:%0d", offset, request_edge - ref_edge)};
+  end
+
+  // the nearest drop that sets the flag marks the meeting
+  meeting = last - first + 100;
+  foreach (distance[k])
+    if (outcome[k][1] === 1'b1 && distance[k] < meeting)
+      meeting = distance[k];
+  early = 0;
+  seen = 0;
+  late = 0;
+  foreach (distance[k]) begin
+    expected_flag = distance[k] >= meeting;
+    expected_count = distance[k] > meeting ? 1 : 0;
+    if (outcome[k] !== {expected_flag, expected_count == 1})
+      fail($sformatf("%s: drop at offset %0d, %0d edges from the meeting, gave flag %b and counter %0d, expected %b and %0d",
+                     what, first + k, distance[k] - meeting, outcome[k][1], outcome[k][0], expected_flag, expected_count));
+    else if (distance[k] < meeting)
       early++;
-    end else if (status[10 + flag] === 1'b1 && count == 0 && state == 0) begin
-      state = 1;
+    else if (distance[k] == meeting)
       seen++;
-    end else if (status[10 + flag] === 1'b1 && count == 1 && state >= 1) begin
-      state = 2;
-    end else begin
-      fail($sformatf("%s: drop at offset %0d against its CLEAR gave flag %b and counter %0d after state %0d", what,
-                     offset, status[10 + flag], count, state));
-    end
+    else
+      late++;
   end
   $display("FLAGS %s (offset:flag counter)%s", what, outcomes);
-  if (early == 0 || seen != 1 || state != 2)
-    fail($sformatf("%s: %0d drops before the CLEAR, %0d in its cycle, last state %0d", what, early, seen, state));
+  $display("FLAGS %s, CLEAR sampled at (offset:edge)%s, meeting %0d edges after it, %0d tries repeated", what,
+           crossings, meeting, repeated);
+  if (early == 0 || seen == 0 || late == 0)
+    fail($sformatf("%s: %0d drops before the CLEAR, %0d in its cycle, %0d after it", what, early, seen, late));
 endtask
 
 // Descriptor at the full queue at offset edges from the fill_last beat of tile 1, whose eight waiting tokens
