@@ -55,6 +55,30 @@ sim:
 sim-lanes2:
 	$(SIM_LANES2)
 
+# BENCH BAD INPUTS
+# Each patch breaks a drop in the cycle of its CLEAR in a copy of the RTL, and the flags run must fail on
+# it at both grades. The copies stay in their own folders and never reach synthesis or the layout.
+FLAGS_BAD_DIR := build/flags_bad
+FLAGS_BAD_CASES := $(patsubst tests/cases/%.patch,%,$(wildcard tests/cases/flags_bad_*.patch))
+clk_period = $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(1)"))["clocks"] if c["port"] == "clk"))')
+
+flags-bad: $(addprefix flags-bad-,$(FLAGS_BAD_CASES))
+	@echo "FLAGS BAD INPUTS: the flags run failed on $(words $(FLAGS_BAD_CASES)) patches at both grades"
+
+flags-bad-%: tests/cases/%.patch $(SRAM_MODEL) $(CELL_MODELS)
+	rm -rf $(FLAGS_BAD_DIR)/$*
+	mkdir -p $(FLAGS_BAD_DIR)/$*
+	cp -r rtl $(FLAGS_BAD_DIR)/$*/
+	patch -s -p1 -d $(FLAGS_BAD_DIR)/$* < $<
+	@for period in $(call clk_period,design.json) $(call clk_period,design_1600.json); do \
+	  log=$(FLAGS_BAD_DIR)/$*/flags_$$period.log; \
+	  $(call SIM_COPY_RUN,$(FLAGS_BAD_DIR)/$*/rtl) +test=flags +period_ns=$$period > $$log 2>&1; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] || grep -q 'bench fault' $$log || ! grep -q '^ERROR.*against its CLEAR: ' $$log; then \
+	    echo "FLAGS BAD INPUT NOT CAUGHT: $* at $$period ns ($$log)"; exit 1; \
+	  fi; \
+	  echo "$* at $$period ns:"; grep '^ERROR\|^FLAGS .*against its CLEAR\|^BENCH FAIL' $$log; \
+	done
+
 formal:
 	$(MAKE) -f formal/formal.mk formal
 
