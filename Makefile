@@ -9,9 +9,11 @@ THREADS ?= 8
 STAGE := scripts/run_stage.sh
 RTL := $(wildcard rtl/*.sv)
 FULL_BUILD := build/full
-# CI runs the RTL checks once, since both layouts share the RTL, and splits the threads between the
-# two layout builds.
+# CI runs the RTL checks once, since both layouts share the RTL. They run beside the two layout
+# builds, which split the other threads between them.
 CI_LAYOUT_THREADS ?= 6
+CI_RTL_THREADS ?= 3
+CI_CHECK_THREADS ?= 4
 CI_STEPS := test-generated test-model test-function test-lanes2 test-layout test-floorplan test-early test-routed test-equiv
 
 # LAYOUT CHECKS
@@ -441,13 +443,34 @@ recover-bad: base
 # CONTINUOUS INTEGRATION
 # The function checks, the layout at full size through detailed routing and fill, the
 # constraints on the placed layout, the layout checks of sign-off, and equivalence.
+# The RTL steps run one after another beside the layout builds, and the four layout
+# steps start together once both layouts are built. Each step writes build/ci/STEP.log,
+# shown when it ends, and a line with its result, time and start in build/ci/steps.txt.
+CI_DIR := build/ci
+CI_LEVELS := prairie_cmb prairie_cmb_1600 prairie_cmb_compact prairie_cmb_compact_1600
+
 test:
-	@passed=0; failed=0; \
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory -j 8 $(addprefix ci-,$(CI_STEPS))
+	@first=$$(sort -k4 -n $(CI_DIR)/steps.txt | awk 'NR == 1 {print $$4}'); \
+	echo "step             result  start (s)  time (s)"; \
+	sort -k4 -n $(CI_DIR)/steps.txt | awk -v first=$$first '{printf "%-16s %-7s %9d %9d\n", $$1, $$2, $$4 - first, $$3}'; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	  if grep -q "^$$step passed " $(CI_DIR)/steps.txt; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
 	echo "test: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-%:
+	@CI_DIR=$(CI_DIR) scripts/ci_step.sh $*
+
+ci-test-model: ci-test-generated
+ci-test-function: ci-test-model
+ci-test-lanes2: ci-test-function
+ci-test-floorplan ci-test-early ci-test-routed ci-test-equiv: ci-test-layout
 
 test-generated:
 	$(MAKE) check-generated
@@ -456,7 +479,8 @@ test-model:
 	python3 -m pytest -q model/test_cmb_ref.py
 
 test-function:
-	signoff run signoff/prairie_cmb.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	signoff run signoff/prairie_cmb.toml -j $(CI_RTL_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
+	$(MAKE) flags-bad
 
 test-lanes2:
 	$(MAKE) sim-lanes2
@@ -471,23 +495,31 @@ test-floorplan:
 	$(MAKE) compact-check-floorplan
 	$(MAKE) check-chains $(COMPACT_CHECKS)
 
+# Each level's run writes its own folder and log, and the four run side by side.
+early_layout = $(if $(findstring compact,$(1)),$(COMPACT_BUILD),$(BASE))/3_place.def
+ROUTED_CHECKS := placement,macros,grid,routing,slack,constrained,sdc,exceptions
+ROUTED_CHECKS_1600 := slack,constrained,sdc,exceptions
+routed_checks = $(if $(findstring _1600,$(1)),$(ROUTED_CHECKS_1600),$(ROUTED_CHECKS))
+
 test-early:
-	signoff run signoff/prairie_cmb.toml --early $(BASE)/3_place.def --out build/signoff/ci-early
-	signoff run signoff/prairie_cmb_1600.toml --early $(BASE)/3_place.def --out build/signoff/ci-early-1600
-	signoff run signoff/prairie_cmb_compact.toml --early $(COMPACT_BUILD)/3_place.def --out build/signoff/ci-early-compact
-	signoff run signoff/prairie_cmb_compact_1600.toml --early $(COMPACT_BUILD)/3_place.def --out build/signoff/ci-early-compact-1600
+	$(MAKE) --no-print-directory -j 4 $(addprefix ci-early-,$(CI_LEVELS))
 
 test-routed:
-	signoff run signoff/prairie_cmb.toml -j $(THREADS) --only placement,macros,grid,routing,slack,constrained,sdc,exceptions --out build/signoff/ci-layout
-	signoff run signoff/prairie_cmb_1600.toml -j $(THREADS) --only slack,constrained,sdc,exceptions --out build/signoff/ci-layout-1600
-	signoff run signoff/prairie_cmb_compact.toml -j $(THREADS) --only placement,macros,grid,routing,slack,constrained,sdc,exceptions --out build/signoff/ci-layout-compact
-	signoff run signoff/prairie_cmb_compact_1600.toml -j $(THREADS) --only slack,constrained,sdc,exceptions --out build/signoff/ci-layout-compact-1600
+	$(MAKE) --no-print-directory -j 4 $(addprefix ci-routed-,$(CI_LEVELS))
+
+ci-early-%:
+	signoff run signoff/$*.toml --early $(call early_layout,$*) --out build/signoff/ci-early-$* > build/signoff/ci-early-$*.log 2>&1; \
+	  status=$$?; cat build/signoff/ci-early-$*.log; exit $$status
+
+ci-routed-%:
+	signoff run signoff/$*.toml -j $(CI_CHECK_THREADS) --only $(call routed_checks,$*) --out build/signoff/ci-routed-$* \
+	  > build/signoff/ci-routed-$*.log 2>&1; status=$$?; cat build/signoff/ci-routed-$*.log; exit $$status
 
 # CI proves the synthesized netlist, and sign-off's own check judges the routed one.
 test-equiv:
 	$(MAKE) equiv
-	signoff run signoff/prairie_cmb.toml -j $(THREADS) --only equiv --out build/signoff/ci-equiv
-	signoff run signoff/prairie_cmb_compact.toml -j $(THREADS) --only equiv --out build/signoff/ci-equiv-compact
+	signoff run signoff/prairie_cmb.toml -j $(CI_CHECK_THREADS) --only equiv --out build/signoff/ci-equiv
+	signoff run signoff/prairie_cmb_compact.toml -j $(CI_CHECK_THREADS) --only equiv --out build/signoff/ci-equiv-compact
 
 clean:
 	rm -rf build/synth build/flow build/full build/compact build/views build/compact_views $(BASE_TREE)

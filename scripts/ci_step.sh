@@ -1,0 +1,21 @@
+#!/bin/bash
+set -uo pipefail
+
+# One CI step into its own log. The step's result goes to CI_DIR/steps.txt and the log is shown
+# when the step ends, one log at a time. The script itself always exits 0, so that later steps
+# still run, and make test judges the results.
+step=$1
+log=$CI_DIR/$step.log
+start=$(date +%s)
+if make --no-print-directory "$step" > "$log" 2>&1; then
+  result=passed
+else
+  result=FAILED
+fi
+seconds=$(( $(date +%s) - start ))
+{
+  flock 9
+  echo "$step $result $seconds $start" >> "$CI_DIR/steps.txt"
+  echo "=== $step: $result in $seconds s"
+  cat "$log"
+} 9> "$CI_DIR/print.lock"
