@@ -7,7 +7,7 @@ set -uo pipefail
 step=$1
 log=$CI_DIR/$step.log
 start=$(date +%s)
-if make --no-print-directory "$step" > "$log" 2>&1; then
+if make --no-print-directory "$step" > "$log" 2>&1 && ! grep -q "Nothing to be done for '$step'" "$log"; then
   result=passed
 else
   result=FAILED
