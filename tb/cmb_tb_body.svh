@@ -268,14 +268,6 @@ logic write_fire_open = 1'b0;
 int request_edge = -1;
 realtime request_gap = 0.0;
 
-always @(posedge clk) begin
-  if (write_fire_open) begin
-    write_fire_open = 1'b0;
-    request_edge = int'(edge_count);
-    request_gap = $realtime - write_fire_time;
-  end
-end
-
 initial begin
   for (int t = 0; t < 2; t++) begin
     tile_state[t] = TILE_RESET;
@@ -2483,4 +2475,14 @@ initial begin : run
   else
     $display("BENCH PASS");
   $finish;
+end
+
+// REQUEST SAMPLING
+// This process stays last, so that the processes above keep the random seeds that they draw in order.
+always @(posedge clk) begin
+  if (write_fire_open) begin
+    write_fire_open = 1'b0;
+    request_edge = int'(edge_count);
+    request_gap = $realtime - write_fire_time;
+  end
 end
