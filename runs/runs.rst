@@ -387,6 +387,22 @@ the router's violations, and area is the placed standard-cell area.
      - n/a
      - 0
      - 8,756; 8,691
+   * - release201
+     - clean clone of the bench correction, release 2.0's layouts byte for byte, ``make signoff`` at four levels: all four PASS
+     - release 1.4 +45.1, +11.1; compact +52.8, +11.1 (sign-off)
+     - 0
+     - +6.5, +6.9 (sign-off)
+     - n/a
+     - 0
+     - 8,691; 8,756
+   * - release201
+     - sign-off ``--release`` at four levels: all four PASS
+     - as above
+     - 0
+     - as above
+     - n/a
+     - 0
+     - 8,691; 8,756
 
 Generated files
 ===============
@@ -436,3 +452,8 @@ Records
 - ``release20.rst``: release 2.0, the compact derivative: the outline, the
   floorplan runs that decided it, and the derivative against release 1.4 and
   a full-mask build of the same RTL in release 1.0's outline.
+- ``release201.rst``: release 2.0.1, the bench's CLEAR sweep corrected for
+  any clock ratio, its bad inputs, sign-off at all four levels and CI's
+  steps side by side.
+- ``release_notes.rst``: releases 1.1 to 2.0, each with its changes, build,
+  figures and open items.
