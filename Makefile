@@ -14,6 +14,8 @@ FULL_BUILD := build/full
 CI_LAYOUT_THREADS ?= 6
 CI_RTL_THREADS ?= 3
 CI_CHECK_THREADS ?= 4
+# Free space that CI needs in build/: its rehearsal wrote up to 6.4 GB there.
+CI_MIN_FREE_GB ?= 12
 CI_STEPS := test-generated test-model test-function test-lanes2 test-layout test-floorplan test-early test-routed test-equiv
 
 # LAYOUT CHECKS
@@ -446,12 +448,15 @@ recover-bad: base
 # The RTL steps run one after another beside the layout builds, and the four layout
 # steps start together once both layouts are built. Each step writes build/ci/STEP.log,
 # shown when it ends, and a line with its result, time and start in build/ci/steps.txt.
+# CI first checks that build/ has the free space it needs, and ends with the last lines
+# of each failed step's log.
 CI_DIR := build/ci
 CI_LEVELS := prairie_cmb prairie_cmb_1600 prairie_cmb_compact prairie_cmb_compact_1600
 
 test:
 	rm -rf $(CI_DIR)
 	mkdir -p $(CI_DIR)
+	scripts/ci_space.sh build $(CI_MIN_FREE_GB)
 	$(MAKE) --no-print-directory -j 8 $(addprefix ci-,$(CI_STEPS))
 	@first=$$(sort -k4 -n $(CI_DIR)/steps.txt | awk 'NR == 1 {print $$4}'); \
 	echo "step             result  start (s)  time (s)"; \
@@ -460,6 +465,10 @@ test:
 	for step in $(CI_STEPS); do \
 	  if grep -q "^$$step passed " $(CI_DIR)/steps.txt; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	for step in $(CI_STEPS); do \
+	  if ! grep -q "^$$step passed " $(CI_DIR)/steps.txt; then \
+	    echo "--- the last lines of $(CI_DIR)/$$step.log:"; tail -n 25 $(CI_DIR)/$$step.log; fi; \
 	done; \
 	echo "test: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

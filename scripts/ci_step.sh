@@ -18,4 +18,8 @@ seconds=$(( $(date +%s) - start ))
   echo "$step $result $seconds $start" >> "$CI_DIR/steps.txt"
   echo "=== $step: $result in $seconds s"
   cat "$log"
+  if [ "$result" = FAILED ]; then
+    echo "=== $step: at its end, $(df -Pk build | awk 'NR == 2 {printf "%.1f GB", $4 / 1048576}') free in build/," \
+      "$(awk '/^MemAvailable:/ {printf "%.1f GB", $2 / 1048576}' /proc/meminfo) of memory available"
+  fi
 } 9> "$CI_DIR/print.lock"
