@@ -263,6 +263,66 @@ early runs too, which took 333 s one after another on the working build and
 185 s side by side here. The rehearsal of release 2.0 ran beside its release
 runs, so the two totals are not measured alike.
 
+CI on landing
+=============
+
+CI on the landing of ef713e1 (the final commit of the first landing) failed
+with exit code 1 after 638 s. The part of its output that was kept shows the
+layout build and its fill and GDS passing, then ``=== test-early: FAILED in
+91 s``, and is cut off in the first line of the first early run's log, so it
+does not show which item failed.
+
+At the start of the next session this machine's disk had 5.0 GB free (97%
+used), the rest held by the build folders of earlier releases' clean clones.
+A rehearsal of ef713e1 (clean clone, empty ``HOME``, nothing else running)
+then passed 9 of 9 steps in 23 min 48 s. A sampler of ``df`` and ``du``
+every 5 s showed its ``build/`` at 3.1 GB when the four layout steps started
+(402 s after ``.ci/run`` started), past 5 GB at 499 s and at most 6.4 GB;
+the machine used at most 35 GB of memory. An early sign-off run given a
+20 MB output folder (a ``tmpfs``) ended within 3 s with ERROR on every check
+and ``No space left on device``. A disk that filled about 90 s into the
+early step fits the failure, so a full disk is the likely cause. It is
+inferred: CI's whole log of that run was not available, and the failure was
+not reproduced on a full disk of CI's size.
+
+The changes, in 04865be:
+
+- the old build folders were removed (63 GB free when the rehearsal below
+  started);
+- ``make test`` first runs ``scripts/ci_space.sh``, which stops CI at once
+  where ``build/`` has less than ``CI_MIN_FREE_GB`` (12 GB, about twice the
+  6.4 GB written) free, and prints the free space and memory. It was seen to
+  fail with ``CI_MIN_FREE_GB=100000``, with a minimum that is not a number,
+  and on a folder that does not exist;
+- a failed step's block ends with the free space and memory at its end, and
+  ``make test`` ends with the last 25 lines of each failed step's log, so
+  that an output cut off in the middle still shows the cause. Seen on a
+  step without a recipe.
+
+A clean clone of 04865be then ran ``.ci/run`` with an empty ``HOME`` and
+nothing else running: all 9 steps passed in 24 min 13 s (``make test``
+1,449 s), ``build/`` reached 6.4 GB and memory use 32 GB. ``make test``
+printed:
+
+::
+
+    ci-space: 63.2 GB free in build (at least 12 needed), 46.4 GB of memory available
+    step             result  start (s)  time (s)
+    test-generated   passed          0        12
+    test-layout      passed          0       408
+    test-model       passed         12         2
+    test-function    passed         14       306
+    test-lanes2      passed        320         4
+    test-early       passed        408       209
+    test-equiv       passed        408       168
+    test-floorplan   passed        408       236
+    test-routed      passed        408      1041
+    test: 9 passed, 0 failed
+
+The commits after 0344a35 change only CI's ``test`` target and its two
+scripts, the README and the records; ``make signoff`` and every recipe it
+runs are unchanged, so the sign-off runs above stand for the final commit.
+
 What was not run
 ================
 
@@ -270,11 +330,10 @@ What was not run
   the RTL is release 2.0's, unchanged.
 - No seeded DRC runs were made beyond sign-off's own, since the layouts are
   release 2.0's, byte for byte.
-- The CI rehearsal ran on 0e5c218. The commits from there to the release
-  commit change the README of ``tools/``, the release notes, the CI step
-  script (a step that make finds nothing to do for now fails) and the
-  bench's process order, which changes no run's outcome in sign-off's
-  simulator. CI on landing runs the final commit.
+- The first CI rehearsal ran on 0e5c218; the second and third ran on
+  ef713e1 and 04865be (section CI on landing). ``make signoff`` was not run
+  again after 0344a35, since the later commits change no recipe that it
+  runs.
 - The ``flags`` run does not check the crossing's length in ``clk`` cycles,
   as above. The fill flag mutant of release 1.4's notes was run by hand on
   its own build, since sign-off's draw of the release RTL holds no mutant of
