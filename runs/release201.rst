@@ -323,6 +323,21 @@ The commits after 0344a35 change only CI's ``test`` target and its two
 scripts, the README and the records; ``make signoff`` and every recipe it
 runs are unchanged, so the sign-off runs above stand for the final commit.
 
+Final commit
+============
+
+A clean clone of 210e168 (the CI change and these records) with an empty
+``build/`` built both layouts again: release 1.4 DEF ``f00e32a5...``, GDS
+``14943057...``, compact DEF ``8df63bb5...``, GDS ``4452c4be...``, byte for
+byte as above. ``make signoff THREADS=8`` there exited 0 in 120 min, with
+SIGNOFF PASS at ``prairie_cmb`` (30), ``prairie_cmb_1600`` (30),
+``prairie_cmb_compact`` (29) and ``prairie_cmb_compact_1600`` (29). Its
+four verdict blocks equal the excerpts in ``runs/signoff/release201_*make.txt``
+line for line once the checks' order and times are set aside, its
+``figures`` lines are equal, and its project and view checks give the same
+lines as ``runs/signoff/release201_checks.txt``. ``--release`` was not run
+again on it.
+
 What was not run
 ================
 
@@ -331,9 +346,9 @@ What was not run
 - No seeded DRC runs were made beyond sign-off's own, since the layouts are
   release 2.0's, byte for byte.
 - The first CI rehearsal ran on 0e5c218; the second and third ran on
-  ef713e1 and 04865be (section CI on landing). ``make signoff`` was not run
-  again after 0344a35, since the later commits change no recipe that it
-  runs.
+  ef713e1 and 04865be (section CI on landing). ``make signoff`` ran again
+  on 210e168 (section Final commit); ``--release`` was not run again after
+  0344a35, since the later commits change no recipe that sign-off runs.
 - The ``flags`` run does not check the crossing's length in ``clk`` cycles,
   as above. The fill flag mutant of release 1.4's notes was run by hand on
   its own build, since sign-off's draw of the release RTL holds no mutant of
