@@ -37,6 +37,24 @@ module cmb_axil_slave (
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+  // LINK RESET
+  // The link reset is asserted asynchronously. Only link_meta samples it, and it sets link_meta as a reset
+  // does. Every other register reads the retimed copy link_down, so all of them see the reset at one edge.
+  logic link_meta;
+  logic link_down;
+
+  always_ff @(posedge clk) begin
+    if (rst_link) begin
+      link_meta <= 1'b1;
+    end else begin
+      link_meta <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_down <= link_meta;
+  end
+
   // CORE READY
   logic core_ready_sync;
   logic core_open;
@@ -45,12 +63,12 @@ module cmb_axil_slave (
     .WIDTH(1)
   ) u_core_ready_sync (
     .clk     (clk),
-    .rst     (rst_link),
+    .rst     (link_down),
     .in_async(core_ready),
     .out_sync(core_ready_sync)
   );
 
-  assign core_open = core_ready_sync && !rst_link;
+  assign core_open = core_ready_sync && !link_down;
 
   // STATE
   logic write_ready;
@@ -72,12 +90,12 @@ module cmb_axil_slave (
   assign write_fire = write_ready && write_pending;
   assign read_fire = read_ready && s_axi_arvalid;
 
-  // A link reset during the wait answers the access at once, because the core will never answer it.
-  assign write_answer = waiting && waiting_write && (answer_valid || rst_link);
-  assign read_answer = waiting && !waiting_write && (answer_valid || rst_link);
+  // A link reset during the wait answers the access, because the core will never answer it.
+  assign write_answer = waiting && waiting_write && (answer_valid || link_down);
+  assign read_answer = waiting && !waiting_write && (answer_valid || link_down);
   assign write_refused = write_fire && !core_open;
   assign read_refused = read_fire && !core_open;
-  assign answer_good = waiting && answer_valid && !rst_link;
+  assign answer_good = waiting && answer_valid && !link_down;
 
   // ACCEPT
   always_ff @(posedge clk) begin
@@ -107,7 +125,7 @@ module cmb_axil_slave (
       waiting <= 1'b0;
     end else if (request_valid) begin
       waiting <= 1'b1;
-    end else if (answer_valid || rst_link) begin
+    end else if (answer_valid || link_down) begin
       waiting <= 1'b0;
     end
   end
