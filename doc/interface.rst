@@ -47,7 +47,9 @@ every port has half of the 5 ns period. ``LANES`` is 4, or 2 where stated.
      -
      - south
      -
-     - AXI4-Lite clock, 750 MHz, asynchronous to ``clk``
+     - AXI4-Lite clock, 750 MHz, asynchronous to ``clk``, may stop while no
+       access is open. The core runs on without it, and each reset still
+       needs its ``s_axi_aclk`` cycles
    * - ``s_axi_aresetn``
      - in
      - 1
@@ -104,7 +106,8 @@ every port has half of the 5 ns period. ``LANES`` is 4, or 2 where stated.
      - ``clk``
      - east
      - 333 ps
-     - the descriptor, ``desc_in_*`` delayed by exactly two cycles
+     - the descriptor, ``desc_in_*`` delayed by exactly two cycles. The
+       fields have no meaning while ``desc_out_valid`` is low
    * - ``desc_credit_in``
      - in
      - 1
@@ -308,8 +311,10 @@ takes 512 beats, in any order, and the last one carries ``fill_last``.
 
 - Both tiles are free after reset and ``fill_ready`` reads ``11``.
 - A beat into a free tile is written. The beat with ``fill_last`` makes the
-  tile full, and ``fill_ready[t]`` is low from the second edge after that beat
-  is sampled.
+  tile full however many beats came before it, and ``fill_ready[t]`` is first
+  sampled low at the second edge after the edge that samples that beat. A word
+  written twice holds the later write, and a word not written keeps its old
+  contents.
 - A beat into a full tile is dropped, with or without ``fill_last``. Nothing
   is written, the tile stays full, ``FILL_DROPS`` counts the beat and
   ``FILL_DROPPED`` is set.
@@ -373,9 +378,10 @@ access has no fixed latency.
      - RO
      - none
      - bit 0 ``fill_ready[0]``, bit 1 ``fill_ready[1]``, bits ``[7:4]``
-       queue occupancy (0 to 8), bit 8 credit hold-off active, bit 9 busy (a
-       token issuing or a word in the read path or lanes), bit 10
-       ``FILL_DROPPED``, bit 11 ``DESC_DROPPED``. Bits ``[31:12]`` read 0
+       queue occupancy (0 to 8), bit 8 credit hold-off active, bit 9 busy (the
+       head token with its tile full, or a word in the read path or lanes),
+       bit 10 ``FILL_DROPPED``, bit 11 ``DESC_DROPPED``. Bits ``[3:2]`` and
+       ``[31:12]`` read 0
    * - ``0x00C``
      - ``CLEAR``
      - WO, reads 0
@@ -429,6 +435,11 @@ bit of ``CLEAR``, which clears the counter as well, and by the core reset. A
 read never clears it, and neither does a ``CLEAR`` of another bit or one
 without the strobe of byte 0.
 
+``STATUS`` is taken at one ``clk`` edge. Bits ``[9:0]`` show their state one
+cycle earlier, and bits 10 and 11 are set at the edge at which their counters
+count the drop, the third after the edge that samples the fill beat or
+descriptor.
+
 Counters are 32 bits wide and wrap. Any other offset reads 0, ignores writes
 and answers OKAY. A write to a read-only register is ignored and answered OKAY.
 Byte lanes with ``s_axi_wstrb`` low are not written, and only byte 0 of
@@ -451,13 +462,16 @@ reset.
   Every register returns to its reset value, and both drop flags are
   cleared.
 - While the AXI4-Lite reset lasts, the ready and valid outputs of the slave are
-  low. The core keeps running and its registers keep their values, the drop
-  flags included.
+  driven low at the latest by the second ``s_axi_aclk`` edge after
+  ``s_axi_aresetn`` falls. The core keeps running and its registers keep
+  their values, the drop flags included.
 - Either reset drops an access in flight on both sides of the clock crossing.
   A write in flight either took effect before the reset reached the core or
   never does, and it never takes effect after the reset.
 - While the core is in reset, or not yet seen ready after either reset, the
-  slave answers every access at once with SLVERR and no effect. An access that
+  slave answers every access with SLVERR and no effect, and ``s_axi_bvalid``
+  or ``s_axi_rvalid`` is sampled high at the first ``s_axi_aclk`` edge after
+  the handshake. An access that
   was waiting for the core when a reset hit is answered SLVERR.
 - An access that starts 8 or more ``s_axi_aclk`` cycles after both reset pins
   are high is answered normally. One that starts earlier, the first cycle after
@@ -499,7 +513,8 @@ Where requests meet
      - the write goes first, the read returns the new value
    * - write before its partner channel (``AW`` without ``W`` or the reverse)
        and a read
-     - the read goes first, the write waits for both channels
+     - the read goes first, even if the missing channel arrives before the
+       read is accepted, and the write waits for both channels
    * - counter event and ``CLEAR`` of it in one cycle
      - the clear wins, the counter reads 0 after
    * - drop and ``CLEAR`` of its flag in one cycle

@@ -152,11 +152,11 @@ registered copy of "tile ``t`` is free".
 - A descriptor at the head of the queue that names a free tile waits, and so
   do the descriptors behind it, until the tile is full.
 
-Descriptors for a tile that is still being filled can therefore be queued, and
-tile turnover costs no cycles while the fill source starts each tile within
-about 10 cycles of ``fill_ready``. A tile fills in 512 cycles at one beat a
-cycle, and its 32 tokens take at least 512 cycles to read, so such a start
-costs at most those few cycles per tile.
+Descriptors for a tile that is still being filled can therefore be queued. A
+tile fills in 512 cycles at one beat a cycle, and 32 tokens without collisions
+are read in the same 512 cycles, so the handshake between fill and read is not
+hidden. A turnover costs at most the fill source's start delay plus 2 cycles
+per tile.
 
 Descriptor link and credits
 ===========================
@@ -231,12 +231,14 @@ In each cycle:
   ``min_active`` and have no lead limit.
 - A granted slot, phantom or real, advances its pointer by one.
 
-When all four pointers reach 16 the token has issued its last read. Its queue
-entry is freed (``own_count`` rises), its tile becomes free if its descriptor
-carried ``last``, and the next head may issue from the following cycle. The
-check, grant, pointer update and bank enables are one cycle of logic into
-registers, because an extra decision cycle would cost every instance of a row.
-``REPLAYS`` adds the number of refused requests in each cycle (0 to 3).
+When all four pointers reach 16 the token has issued its last read, and the
+next head may issue from the following cycle. One edge after the last grant is
+registered, the token's queue entry is freed (``own_count`` rises and the queue
+occupancy falls), and its tile becomes free if its descriptor carried
+``last``. The check, grant, pointer update and bank enables are one cycle of
+logic into registers, because an extra decision cycle would cost every
+instance of a row. ``REPLAYS`` adds the number of refused requests in each
+cycle (0 to 3).
 
 The FIFO depth follows from the read latency. A word issued at edge 2 is
 released at edge 6 at the earliest, so a collision-free stream has four words
@@ -259,6 +261,9 @@ the read latency and eight-word FIFOs in ``model/policy_sim.py`` over 20,000
 tokens with four random rows out of 128. A token took 16.6 cycles on average
 and 19 at most, and the run is recorded in ``runs/policy.rst``. The testbench
 measures the same average on the RTL (``FIGURE cycles_per_token``).
+
+At ``LANES = 2`` the lanes set the pace, and the sustained workload takes 32
+cycles a token, the specification's figure for two lanes.
 
 Realignment and lanes
 =====================
