@@ -54,6 +54,9 @@ SIM_LANES2 = $(MAKE) --no-print-directory $(SRAM_MODEL) $(CELL_MODELS) && \
 # The bench on a patched copy of the RTL: $(call SIM_COPY_RUN,FOLDER) for the folder that holds the copy
 SIM_COPY_RUN = $(SIM) sim $(patsubst rtl/%,$(1)/%,$(RTL_FILES)) $(SRAM_MODEL) -v $(CELL_MODELS) $(BENCH_FILES) -I tb --timescale 1ns/1ps --top $(BENCH_TOP) --seed $(SEED)
 
+# Link reset sweep on the slave's netlist
+SIM_RESET_RUN = $(SIM) sim $(1) tb/cmb_axil_reset_tb.sv --timescale 1ns/100fs --top cmb_axil_reset_tb --seed $(SEED)
+
 $(SRAM_MODEL): $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 	mkdir -p $(@D)
 	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
