@@ -83,6 +83,51 @@ flags-bad-%: tests/cases/%.patch $(SRAM_MODEL) $(CELL_MODELS)
 	  echo "$* at $$period ns:"; grep '^ERROR\|^FLAGS .*against its CLEAR\|^BENCH FAIL' $$log; \
 	done
 
+# LINK RESET ACROSS AN EDGE
+# The slave alone is synthesized to generic gates, and each flop's D input gets a delay of its own from
+# one arrival set, so the link reset reaches the registers at different times. The bench sweeps the
+# reset across an s_axi_aclk edge. The zero set must pass on any version of the slave, so the version
+# before the mend has to fail on the other sets alone.
+RESET_SPLIT_DIR := build/reset_split
+RESET_SPLIT_BAD := $(RESET_SPLIT_DIR)/bad
+RESET_SPLIT_SETS := zero forward mirror
+
+.PHONY: reset-split reset-split-bad
+
+reset-split:
+	mkdir -p $(RESET_SPLIT_DIR)
+	python3 scripts/reset_netlist.py rtl $(RESET_SPLIT_DIR)/cmb_axil_slave.v
+	@failed=; \
+	for set in $(RESET_SPLIT_SETS); do \
+	  log=$(RESET_SPLIT_DIR)/$$set.log; \
+	  $(call SIM_RESET_RUN,$(RESET_SPLIT_DIR)/cmb_axil_slave.v) +arrivals=$$set > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass  $$set"; \
+	  else echo "FAIL  $$set  ($$log)"; failed="$$failed $$set"; fi; \
+	  grep '^FIGURE' $$log; \
+	done; \
+	test -z "$$failed" || { echo "reset-split failed on the arrival set$$failed"; exit 1; }
+
+reset-split-bad: tests/cases/reset_split_bad.patch
+	rm -rf $(RESET_SPLIT_BAD)
+	mkdir -p $(RESET_SPLIT_BAD)
+	cp -r rtl $(RESET_SPLIT_BAD)/
+	patch -s -p1 -d $(RESET_SPLIT_BAD) < $<
+	python3 scripts/reset_netlist.py $(RESET_SPLIT_BAD)/rtl $(RESET_SPLIT_BAD)/cmb_axil_slave.v
+	@for set in $(RESET_SPLIT_SETS); do \
+	  log=$(RESET_SPLIT_BAD)/$$set.log; \
+	  $(call SIM_RESET_RUN,$(RESET_SPLIT_BAD)/cmb_axil_slave.v) +arrivals=$$set > $$log 2>&1; status=$$?; \
+	  errors=$$(grep -c "^ERROR $$set " $$log); \
+	  if [ $$set = zero ]; then \
+	    if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "BENCH PASS" ]; then \
+	      echo "RESET SPLIT BAD INPUT: the zero set failed too, so the arrivals are not what failed it ($$log)"; exit 1; \
+	    fi; \
+	  elif [ $$status -eq 0 ] || ! tail -n 1 $$log | grep -q '^BENCH FAIL' || grep -q 'bench fault' $$log || [ $$errors -eq 0 ]; then \
+	    echo "RESET SPLIT BAD INPUT NOT CAUGHT: $$set ($$log)"; exit 1; \
+	  fi; \
+	  echo "$$set: $$errors ERROR lines"; grep '^SWEEP\|^FIGURE' $$log; \
+	done
+	@echo "RESET SPLIT BAD INPUT: the bench failed the slave before the mend on every set but zero, and passed it on zero"
+
 formal:
 	$(MAKE) -f formal/formal.mk formal
 
@@ -490,6 +535,7 @@ test-model:
 test-function:
 	signoff run signoff/prairie_cmb.toml -j $(CI_RTL_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 	$(MAKE) flags-bad
+	$(MAKE) reset-split reset-split-bad
 
 test-lanes2:
 	$(MAKE) sim-lanes2
