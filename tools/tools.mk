@@ -29,6 +29,9 @@ SYNTH_ENV = env SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SS_LIB
 SYNTH_RUN = $(SYNTH_ENV) SYNTH_OUT=$(SYNTH_DIR) $(SYNTH) tools/synth.tcl
 SYNTH_UNITS_RUN = $(SYNTH_ENV) SYNTH_OUT=$(SYNTH_DIR)/units SYNTH_UNITS=1 $(SYNTH) tools/synth.tcl
 
+# Generic gates of the slave
+RESET_NETLIST_RUN = env RESET_RTL=$(1) RESET_GATES=$(2) RESET_LIBS="$(SS_LIBS)" $(SYNTH) tools/reset_netlist.tcl
+
 # EQUIVALENCE
 # The checker refuses paths through links, so it works in the real build folder.
 EQUIV_ENV = env EQUIV_TOP=$(TOP) EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(SS_LIBS)" \
