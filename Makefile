@@ -96,7 +96,9 @@ RESET_SPLIT_SETS := zero forward mirror
 
 reset-split:
 	mkdir -p $(RESET_SPLIT_DIR)
-	python3 scripts/reset_netlist.py rtl $(RESET_SPLIT_DIR)/cmb_axil_slave.v
+	rm -f $(RESET_SPLIT_DIR)/cmb_axil_slave.gates.v
+	$(call RESET_NETLIST_RUN,rtl,$(RESET_SPLIT_DIR)/cmb_axil_slave.gates.v)
+	python3 scripts/reset_netlist.py $(RESET_SPLIT_DIR)/cmb_axil_slave.gates.v $(RESET_SPLIT_DIR)/cmb_axil_slave.v
 	@failed=; \
 	for set in $(RESET_SPLIT_SETS); do \
 	  log=$(RESET_SPLIT_DIR)/$$set.log; \
@@ -112,7 +114,8 @@ reset-split-bad: tests/cases/reset_split_bad.patch
 	mkdir -p $(RESET_SPLIT_BAD)
 	cp -r rtl $(RESET_SPLIT_BAD)/
 	patch -s -p1 -d $(RESET_SPLIT_BAD) < $<
-	python3 scripts/reset_netlist.py $(RESET_SPLIT_BAD)/rtl $(RESET_SPLIT_BAD)/cmb_axil_slave.v
+	$(call RESET_NETLIST_RUN,$(RESET_SPLIT_BAD)/rtl,$(RESET_SPLIT_BAD)/cmb_axil_slave.gates.v)
+	python3 scripts/reset_netlist.py $(RESET_SPLIT_BAD)/cmb_axil_slave.gates.v $(RESET_SPLIT_BAD)/cmb_axil_slave.v
 	@for set in $(RESET_SPLIT_SETS); do \
 	  log=$(RESET_SPLIT_BAD)/$$set.log; \
 	  $(call SIM_RESET_RUN,$(RESET_SPLIT_BAD)/cmb_axil_slave.v) +arrivals=$$set > $$log 2>&1; status=$$?; \

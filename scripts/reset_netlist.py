@@ -1,44 +1,97 @@
 #!/usr/bin/env python3
 import argparse
-import os
 import re
-import subprocess
 import sys
 from pathlib import Path
 
-TOP = "cmb_axil_slave"
-SOURCES = ("cmb_sync.sv", "cmb_axil_slave.sv")
 SPREAD_PS = 40
 
-# Every flop is a plain positive-edge D flop after legalization, so its reset and enable sit in the D cone.
-SYNTHESIS = """\
-read_slang {sources} --top {top}
-synth -flatten -top {top}
-dfflegalize -cell $_DFF_P_ x
-opt_clean
-write_verilog -noattr {netlist}
-"""
+ATTRIBUTE = re.compile(r"\(\*.*?\*\)\s*", re.S)
+CELL = re.compile(r"^[ \t]*\\\$_(?P<type>\w+?)_[ \t]+(?P<name>\\\S+|\S+)\s*\((?P<pins>[^;]*)\);[ \t]*\n", re.M)
+PIN = re.compile(r"\.(?P<pin>\w+)\(\s*(?P<net>\\\S+\s|[^()\s]+)\s*\)")
+CONSTANT = re.compile(r"\d*'[bhd][0-9a-fA-FxXzZ]+")
 
-FLOP = re.compile(r"^  always @\(posedge clk\)\n    (?P<q>\\\S+ |[A-Za-z_]\w*(?:\[\d+\])?) <= (?P<d>[^;]+);\n", re.M)
-ALWAYS = re.compile(r"^\s*always\b", re.M)
+# Generic gate functions
+GATES = {
+    "BUF": "{A}",
+    "NOT": "~{A}",
+    "AND": "{A} & {B}",
+    "NAND": "~({A} & {B})",
+    "OR": "{A} | {B}",
+    "NOR": "~({A} | {B})",
+    "XOR": "{A} ^ {B}",
+    "XNOR": "~({A} ^ {B})",
+    "ANDNOT": "{A} & ~{B}",
+    "ORNOT": "{A} | ~{B}",
+    "MUX": "{S} ? {B} : {A}",
+    "NMUX": "~({S} ? {B} : {A})",
+    "AOI3": "~(({A} & {B}) | {C})",
+    "OAI3": "~(({A} | {B}) & {C})",
+    "AOI4": "~(({A} & {B}) | ({C} & {D}))",
+    "OAI4": "~(({A} | {B}) & ({C} | {D}))",
+}
+
+# Rising-edge flops: kind, then reset polarity and value, then enable polarity
+FLOP = re.compile(r"(?P<kind>DFF|DFFE|SDFF|SDFFE|SDFFCE)_P(?P<reset>[PN][01])?(?P<enable>[PN])?")
+SHAPES = {
+    "DFF": (False, False),
+    "DFFE": (False, True),
+    "SDFF": (True, False),
+    "SDFFE": (True, True),
+    "SDFFCE": (True, True),
+}
+
+
+def net(text):
+    text = text.strip()
+    return text + " " if text.startswith("\\") else text
 
 
 def plain(name):
     name = name.strip().lstrip("\\")
-    return re.sub(r"_reg(\[\d+\])?$", r"\1", name)
+    return re.sub(r"\$_\w+_$", "", name)
 
 
 def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-def synthesize(rtl, netlist, log):
-    sources = " ".join(str(rtl / source) for source in SOURCES)
-    script = SYNTHESIS.format(sources=sources, top=TOP, netlist=netlist)
-    environment = dict(os.environ, TMPDIR="/tmp")
-    result = subprocess.run(["yosys", "-q", "-l", str(log), "-p", script], env=environment)
-    if result.returncode != 0:
-        sys.exit(f"reset_netlist: synthesis of {rtl} failed, see {log}")
+def active(pins, pin, polarity):
+    return pins[pin] if polarity == "P" else f"~{pins[pin]}"
+
+
+def d_cone(kind, reset, enable, pins):
+    # Resets and enables that the cell holds become gates in front of a plain D flop.
+    data = pins["D"]
+    if kind in ("DFFE", "SDFFE"):
+        data = f"{active(pins, 'E', enable)} ? {data} : {pins['Q']}"
+    if kind in ("SDFF", "SDFFE", "SDFFCE"):
+        data = f"{active(pins, 'R', reset[0])} ? 1'b{reset[1]} : {data}"
+    if kind == "SDFFCE":
+        data = f"{active(pins, 'E', enable)} ? ({data}) : {pins['Q']}"
+    return data
+
+
+def read_cells(text):
+    gates, flops = [], []
+    for match in CELL.finditer(text):
+        cell_type = match.group("type")
+        pins = {pin.group("pin"): net(pin.group("net")) for pin in PIN.finditer(match.group("pins"))}
+        if cell_type in GATES:
+            gates.append((pins["Y"], GATES[cell_type].format(**pins)))
+            continue
+        flop = FLOP.fullmatch(cell_type)
+        if flop and SHAPES[flop.group("kind")] != (bool(flop.group("reset")), bool(flop.group("enable"))):
+            flop = None
+        if not flop:
+            sys.exit(f"reset_netlist: cell {plain(match.group('name'))} of type $_{cell_type}_ is no rising-edge flop or plain gate")
+        if pins["C"].strip() != "clk":
+            sys.exit(f"reset_netlist: flop {plain(match.group('name'))} is clocked by {pins['C'].strip()}, not clk")
+        if CONSTANT.fullmatch(pins["D"]):
+            sys.exit(f"reset_netlist: flop {plain(match.group('name'))} has a constant D input")
+        data = d_cone(flop.group("kind"), flop.group("reset"), flop.group("enable"), pins)
+        flops.append((plain(match.group("name")), pins["Q"], data))
+    return gates, flops
 
 
 def arrival_sets(names):
@@ -54,32 +107,26 @@ def arrival_sets(names):
 
 
 def add_arrivals(text):
-    flops = [(match.group("q"), match.group("d").strip()) for match in FLOP.finditer(text)]
+    text = ATTRIBUTE.sub("", text)
+    gates, flops = read_cells(text)
     if not flops:
         sys.exit("reset_netlist: no flop found in the netlist")
-    if len(ALWAYS.findall(text)) != len(flops):
-        sys.exit("reset_netlist: the netlist holds a process that is not a plain D flop")
-    constants = [q for q, d in flops if re.fullmatch(r"\d*'[bhd][0-9a-fA-FxXzZ]+", d)]
-    if constants:
-        sys.exit(f"reset_netlist: flops with a constant D input: {', '.join(plain(q) for q in constants)}")
+    text = CELL.sub("", text)
+    leftover = re.search(r"^[ \t]*(\\\$_\w+|\.\w+\().*$", text, re.M)
+    if leftover:
+        sys.exit(f"reset_netlist: cell not understood: {leftover.group(0).strip()}")
 
-    names = [plain(q) for q, _ in flops]
+    names = [name for name, _, _ in flops]
     if len(set(names)) != len(names):
         sys.exit("reset_netlist: two flops share a name")
 
-    index = {}
-
-    def sample_late(match):
-        index[match.group("q")] = len(index)
-        return f"  always @(posedge clk)\n    {match.group('q')} <= late[{index[match.group('q')]}];\n"
-
-    text = FLOP.sub(sample_late, text)
-
     sets = arrival_sets(names)
     count = len(flops)
-    declarations = [
+    lines = [
         "  // ARRIVALS",
         f"  reg [{count - 1}:0] late;",
+        f"  reg [{count - 1}:0] state;",
+        f"  wire [{count - 1}:0] d_input;",
         f"  int arrival_ps [0:{count - 1}];",
         "  string arrivals;",
         "",
@@ -90,54 +137,59 @@ def add_arrivals(text):
     ]
     for set_name, delays in sets.items():
         values = ", ".join(str(delays[name]) for name in names)
-        declarations.append(f'      "{set_name}": arrival_ps = \'{{{values}}};')
-    declarations += [
+        lines.append(f'      "{set_name}": arrival_ps = \'{{{values}}};')
+    lines += [
         '      default: $fatal(1, "unknown arrival set %s", arrivals);',
         "    endcase",
         '    $write("ARRIVALS %s:", arrivals);',
     ]
     for name in sorted(names, key=natural):
-        declarations.append(f'    $write(" {name} %0d", arrival_ps[{names.index(name)}]);')
-    declarations += [
+        lines.append(f'    $write(" {name} %0d", arrival_ps[{names.index(name)}]);')
+    lines += [
         '    $display(" ps");',
         "  end",
         "",
+        "  // GATES",
     ]
+    lines += [f"  assign {output} = {function};" for output, function in gates]
+    lines += ["", "  // FLOPS"]
+    for position, (name, q, data) in enumerate(flops):
+        lines += [
+            f"  // {name}",
+            f"  assign d_input[{position}] = {data};",
+            f"  assign {q} = state[{position}];",
+            "  always @(posedge clk)",
+            f"    state[{position}] <= late[{position}];",
+        ]
+    lines.append("")
 
     # Each copy is taken once at time 0 as well, since a D input that never changes gives no event.
-    delays = ["  // LATE D INPUTS"]
-    for q, d in flops:
-        position = index[q]
-        delays += [
+    lines.append("  // LATE D INPUTS")
+    for position in range(count):
+        lines += [
             "  always begin",
-            f"    late[{position}] <= #(arrival_ps[{position}] * 1ps) {d};",
-            f"    @({d});",
+            f"    late[{position}] <= #(arrival_ps[{position}] * 1ps) d_input[{position}];",
+            f"    @(d_input[{position}]);",
             "  end",
         ]
-    delays.append("")
+    lines.append("")
 
-    body = text.index("\n  assign ") + 1
-    text = text[:body] + "\n".join(declarations) + "\n" + text[body:]
     end = text.rindex("endmodule")
-    text = text[:end] + "\n".join(delays) + "\n" + text[end:]
+    text = text[:end] + "\n".join(lines) + "\n" + text[end:]
     return "`timescale 1ns/100fs\n" + text, names
 
 
 def main():
     parser = argparse.ArgumentParser(description="Netlist of the AXI4-Lite slave with a late D input on each flop")
-    parser.add_argument("rtl", type=Path, help="folder with cmb_axil_slave.sv and cmb_sync.sv")
+    parser.add_argument("gates", type=Path, help="generic gate netlist of the slave, flattened")
     parser.add_argument("netlist", type=Path)
     arguments = parser.parse_args()
 
-    for source in SOURCES:
-        if not (arguments.rtl / source).is_file():
-            sys.exit(f"reset_netlist: {arguments.rtl / source} is missing")
+    if not arguments.gates.is_file():
+        sys.exit(f"reset_netlist: {arguments.gates} is missing")
 
+    text, names = add_arrivals(arguments.gates.read_text())
     arguments.netlist.parent.mkdir(parents=True, exist_ok=True)
-    synthesized = arguments.netlist.with_suffix(".synth.v")
-    synthesize(arguments.rtl, synthesized, arguments.netlist.with_suffix(".synth.log"))
-
-    text, names = add_arrivals(synthesized.read_text())
     arguments.netlist.write_text(text)
     print(f"reset_netlist: {arguments.netlist} with {len(names)} flops")
 
