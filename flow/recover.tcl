@@ -826,9 +826,11 @@ for {set round 1} {$round <= 5} {incr round} {
 
 # FINAL ROUNDS
 # The check extracts the wires once more, which can still move an endpoint or a slew past its
-# limit by a fraction of a picosecond. The changes around each such point are taken back, swaps
-# in place and sizes with their nets routed again, until none is left.
-for {set round 1} {$round <= 5} {incr round} {
+# limit by a fraction of a picosecond. The changes around each such point, and every change that
+# misses a margin itself, are taken back, swaps in place and sizes with their nets routed again,
+# until none is left.
+set final_left 1
+for {set round 1} {$round <= 10} {incr round} {
   extract_routed
   set faults [slew_faults]
   set near [slew_neighbours $faults]
@@ -843,6 +845,12 @@ for {set round 1} {$round <= 5} {incr round} {
   dict for {name inst} $automatic {
     set inst [$block findInst $name]
     if {![dict exists $swapped $name] && ![keeps_margins $inst]} {
+      dict set near $name $inst
+    }
+  }
+  dict for {name swap} $swapped {
+    set inst [lindex $swap 0]
+    if {![keeps_margins $inst]} {
       dict set near $name $inst
     }
   }
@@ -864,12 +872,17 @@ for {set round 1} {$round <= 5} {incr round} {
   }
   incr undone_swaps $swaps_back
   incr undone_sizes [expr {[llength $undo] / 3}]
+  puts "recover: final round $round, $swaps_back threshold swaps and [expr {[llength $undo] / 3}] sizes taken back"
   if {$swaps_back == 0 && [llength $undo] == 0} {
+    set final_left 0
     break
   }
   if {[llength $undo] > 0} {
     route_sizes $undo
   }
+}
+if {$final_left} {
+  puts "recover: the final rounds ended with changes still being taken back"
 }
 puts "recover: $undone_sizes sizes and $undone_swaps threshold swaps taken back"
 if {[load_faults] > $faults_before} {
