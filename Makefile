@@ -8,7 +8,7 @@ VIEWS_DIR := build/views
 THREADS ?= 8
 STAGE := scripts/run_stage.sh
 RTL := $(wildcard rtl/*.sv)
-FULL_BUILD := build/full
+FULL_BUILD := $(FLOW_BUILD)
 # CI runs the RTL checks once, since both layouts share the RTL. They run beside the two layout
 # builds, which split the other threads between them.
 CI_LAYOUT_THREADS ?= 6
@@ -27,24 +27,16 @@ CHECK_PARASITICS ?= extract
 CLOCK_SPEF ?=
 POWER_SPEF ?=
 
-# RELEASE BASE
-# Release 1.4 is a metal-only change of release 1.3. Its base is the whole release 1.3 tree as of the
-# release commit, taken from this repository and built in a folder of its own, and it must match the
-# base's fingerprint. The change lists are joined into one for the metal-only stage and the checks.
-BASE_COMMIT := 5f2da9fd6cac197d50dde8b210ff87f154689d37
-BASE_TREE := build/base13
-BASE := $(BASE_TREE)/build/flow
-FINGERPRINT := flow/fingerprint_release13.txt
-RELEASE_LISTS := flow/release14_logic.txt flow/release14_scan.txt
-RELEASE_CHANGES := $(FLOW_BUILD)/release14_changes.txt
-CHANGES ?= $(RELEASE_CHANGES)
+# METAL-ONLY CHANGES
+# Both layouts are full-mask builds of the current RTL, so no change list applies by default. A check
+# of a metal-only build names its change list, whose spares then count as used: CHANGES=FILE
+CHANGES ?=
 
 include tools/tools.mk
 include tools/checks_sim.mk
 include tools/checks_power.mk
 
 .PHONY: all test $(CI_STEPS) model formal survivors sim sim-lanes2 synth units equiv \
-        base base-missing eco-metal metal-bad \
         recover-bad gds views picture compact-picture \
         $(foreach stage,floorplan pdn place cts grt route eco recover finish gds,full-$(stage) compact-$(stage)) \
         check-generated check-generated-layout compact-check-floorplan compact-checks compact-views \
@@ -152,9 +144,8 @@ equiv: synth
 	$(EQUIV_RUN)
 
 # FULL-MASK LAYOUT
-# The full-mask flow builds the current RTL into a folder of its own: in release 1.0's outline for
-# the next base (make full-gds), and in the compact derivative's (make compact-gds). Release 1.4's
-# layout comes from the metal-only stage below.
+# The full-mask flow builds the current RTL in release 1.0's outline into build/flow (make gds, the
+# prairie_cmb view), and in the compact derivative's outline into build/compact (make compact-gds).
 COMPACT_BUILD := build/compact
 RECOVER_ACTIVITY ?=
 RECOVER_CHANGES ?=
@@ -201,35 +192,8 @@ $(eval $(call LAYOUT_STAGES,full-,$(FULL_BUILD),release10))
 $(eval $(call LAYOUT_STAGES,compact-,$(COMPACT_BUILD),compact))
 
 # RELEASE LAYOUT
-base:
-	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || \
-	  { echo "base: this checkout does not hold release commit $(BASE_COMMIT), so the release 1.3 base can't be built; use a clone with its history"; exit 1; }
-	@if [ "$$(cat $(BASE_TREE)/.commit 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
-	  echo "base: release 1.3 tree from $(BASE_COMMIT) into $(BASE_TREE)"; \
-	  rm -rf $(BASE_TREE) && mkdir -p $(BASE_TREE) && git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE) && \
-	  echo $(BASE_COMMIT) > $(BASE_TREE)/.commit; \
-	fi
-	env -u MAKEFLAGS -u MAKELEVEL -u FLOW_BUILD -u NETLIST -u FLOW_SDC -u FLOW_DIR -u ROUTER_TIMING_TCL \
-	  $(MAKE) -C $(BASE_TREE) gds THREADS=$(THREADS)
-	python3 scripts/fingerprint.py check $(BASE)/6_final.def $(FINGERPRINT) || \
-	  { echo "base: $(BASE)/6_final.def is not the base that $(FINGERPRINT) records"; exit 1; }
-
-# The base stage must stop, and build nothing, where the checkout can't supply the release tree.
-base-missing:
-	! $(MAKE) --no-print-directory base BASE_COMMIT=0000000000000000000000000000000000000000 BASE_TREE=build/base_missing > build/base_missing.log 2>&1
-	grep -q "can't be built" build/base_missing.log
-	test ! -e build/base_missing
-	@echo "BASE MISSING: the stage stopped with its message"
-
-$(RELEASE_CHANGES): $(RELEASE_LISTS)
-	mkdir -p $(@D)
-	cat $^ > $@
-
-gds: base $(RELEASE_CHANGES)
-	$(STAGE) $(FLOW_BUILD)/gds.stamp $(FLOW_BUILD)/6_final.gds $(BASE)/6_final.def $(RELEASE_CHANGES) $(FINGERPRINT) \
-	  flow/eco_metal.tcl flow/eco_metal_route.tcl flow/load.tcl flow/settings.tcl flow/gds_merge.py \
-	  scripts/eco_metal_nets.py scripts/fingerprint.py -- \
-	  $(MAKE) --no-print-directory eco-metal CHANGE=$(RELEASE_CHANGES) METAL_BUILD=$(FLOW_BUILD)
+# The prairie_cmb view is the full-mask build in release 1.0's outline.
+gds: full-gds
 
 # HAND-OFF VIEWS
 # Each Liberty model comes from a session with its corner alone, and each SDC from one with its mode and
@@ -275,7 +239,7 @@ compact-views: compact-gds
 	done
 
 picture:
-	PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_CHANGES=$(RELEASE_CHANGES) PICTURE_PNG=runs/layout.png $(PYTHON_EXE) flow/picture.py
+	PICTURE_DEF=$(FLOW_BUILD)/6_final.def PICTURE_CHANGES= PICTURE_PNG=runs/layout.png $(PYTHON_EXE) flow/picture.py
 
 compact-picture:
 	PICTURE_DEF=$(COMPACT_BUILD)/6_final.def PICTURE_CHANGES= PICTURE_PNG=runs/layout_compact.png $(PYTHON_EXE) flow/picture.py
@@ -285,10 +249,9 @@ compact-picture:
 GRADES ?= 1500 1600
 CHECK_THREADS ?= 4
 
-# The floorplan and placement are the base's, and the chains of the release layout carry its stitches.
-check-floorplan: base
-	$(CHECK_ENV) CHECK_DEF=$(BASE)/1_floorplan.def CHECK_STAGE=floorplan openroad -no_splash -exit scripts/check_floorplan.tcl
-	$(CHECK_ENV) CHECK_DEF=$(BASE)/3_place.def CHECK_STAGE=placed CHECK_PLACE_LOG=$(BASE)/3_place.log openroad -no_splash -exit scripts/check_floorplan.tcl
+check-floorplan: gds
+	$(CHECK_ENV) CHECK_DEF=$(FLOW_BUILD)/1_floorplan.def CHECK_STAGE=floorplan openroad -no_splash -exit scripts/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_DEF=$(FLOW_BUILD)/3_place.def CHECK_STAGE=placed CHECK_PLACE_LOG=$(FLOW_BUILD)/3_place.log openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # The chains of a routed layout (CHECK_LAYOUT), with the spare flops that a change list stitches: CHANGES=FILE
 check-chains:
@@ -345,7 +308,7 @@ compact-check-abutment:
 	$(COMPACT_CHECK_ENV) openroad -python -no_splash scripts/check_abutment.py
 	$(COMPACT_CHECK_ENV) CHECK_LEF=$(COMPACT_VIEWS_DIR)/$(COMPACT_VIEW).lef openroad -python -no_splash scripts/check_abutment.py
 
-# The spare check exempts the spares that a metal-only change list uses (CHANGES, the release's by default).
+# The spare check exempts the spares that a metal-only change list uses (CHANGES, none by default).
 check-spares:
 	$(CHECK_ENV) python3 scripts/spare_distance.py --check 16
 	$(CHECK_ENV) python3 scripts/check_spares.py $(CHECK_LAYOUT) flow/spare_units.txt flow/settings.tcl $(if $(CHANGES),--changes $(CHANGES))
@@ -372,19 +335,17 @@ check-generated:
 	cmp $(GENERATED)/lead_spread.svh formal/survivors/lead_spread.svh
 	@echo "GENERATED PASS: the grade's design description, the bench cases and the survivors' table"
 
-# The bases' fingerprints and the release's scan stitches are written from the routed layouts.
-COMPACT_FINGERPRINT := flow/fingerprint_compact20.txt
-check-generated-layout: base compact-gds
+# The fingerprints of both layouts' base layers are written from the routed layouts. A later
+# metal-only release checks its base against them.
+FINGERPRINT := flow/fingerprint_release21.txt
+COMPACT_FINGERPRINT := flow/fingerprint_compact21.txt
+check-generated-layout: gds compact-gds
 	mkdir -p $(GENERATED)
-	python3 scripts/fingerprint.py write $(BASE)/6_final.def $(GENERATED)/fingerprint_release13.txt
-	cmp $(GENERATED)/fingerprint_release13.txt $(FINGERPRINT)
-	python3 scripts/fingerprint.py write $(COMPACT_BUILD)/6_final.def $(GENERATED)/fingerprint_compact20.txt
-	cmp $(GENERATED)/fingerprint_compact20.txt $(COMPACT_FINGERPRINT)
-	env PLATFORM_DIR=$(PLATFORM_DIR) STITCH_DEF=$(BASE)/6_final.def STITCH_SCRATCH=$(GENERATED)/scan_stitch \
-	  STITCH_OUT=$(GENERATED)/release14_scan.txt openroad -no_splash -threads $(CHECK_THREADS) -exit scripts/scan_stitch.tcl \
-	  > $(GENERATED)/scan_stitch.log 2>&1 || { tail -20 $(GENERATED)/scan_stitch.log; exit 1; }
-	cmp $(GENERATED)/release14_scan.txt flow/release14_scan.txt
-	@echo "GENERATED PASS: both bases' fingerprints and the scan stitches"
+	python3 scripts/fingerprint.py write $(FLOW_BUILD)/6_final.def $(GENERATED)/$(notdir $(FINGERPRINT))
+	cmp $(GENERATED)/$(notdir $(FINGERPRINT)) $(FINGERPRINT)
+	python3 scripts/fingerprint.py write $(COMPACT_BUILD)/6_final.def $(GENERATED)/$(notdir $(COMPACT_FINGERPRINT))
+	cmp $(GENERATED)/$(notdir $(COMPACT_FINGERPRINT)) $(COMPACT_FINGERPRINT)
+	@echo "GENERATED PASS: both layouts' fingerprints"
 
 # COMPACT DERIVATIVE CHECKS
 # The same checks on the compact layout, in folders of their own; it has no change list.
@@ -422,14 +383,13 @@ ir-trace:
 	  $(IR_NEW_RUN) $(IR_NEW_RUN)/layout/final.def $(CHECK_THREADS)
 
 # SIGN-OFF
-early: base compact-place
-	signoff run signoff/prairie_cmb.toml --early $(BASE)/3_place.def --out build/signoff/early
-	signoff run signoff/prairie_cmb_1600.toml --early $(BASE)/3_place.def --out build/signoff/early-1600
+early: full-place compact-place
+	signoff run signoff/prairie_cmb.toml --early $(FLOW_BUILD)/3_place.def --out build/signoff/early
+	signoff run signoff/prairie_cmb_1600.toml --early $(FLOW_BUILD)/3_place.def --out build/signoff/early-1600
 	signoff run signoff/prairie_cmb_compact.toml --early $(COMPACT_BUILD)/3_place.def --out build/signoff/early-compact
 	signoff run signoff/prairie_cmb_compact_1600.toml --early $(COMPACT_BUILD)/3_place.def --out build/signoff/early-compact-1600
 
-# Both grades judge the one layout, each into its own folder (build/signoff/NAME).
-# Release 1.4 and the compact derivative, each level into its own folder (build/signoff/NAME).
+# Both views at both grades, each level into its own folder (build/signoff/NAME).
 signoff: gds compact-gds synth
 	signoff run signoff/prairie_cmb.toml -j $(THREADS)
 	signoff run signoff/prairie_cmb_1600.toml -j $(THREADS)
@@ -440,51 +400,13 @@ signoff: gds compact-gds synth
 	$(MAKE) compact-checks compact-views
 	$(MAKE) compact-check-models compact-check-lef compact-check-sdc compact-check-abutment
 
-# METAL-ONLY ECO
-# make eco-metal CHANGE=FILE METAL_BUILD=FOLDER rewires the routed base in metal and vias alone, into
-# a folder of its own. The base must match the committed fingerprint of the release.
-METAL_BUILD ?=
-CHANGE ?=
-METAL_ENV = env ECO_BASE=$(BASE) ECO_BUILD=$(METAL_BUILD) ECO_CHANGES=$(CHANGE)
-
-eco-metal: THREADS = 4
-eco-metal:
-	@test -n "$(CHANGE)" -a -n "$(METAL_BUILD)" -a -n "$(FINGERPRINT)" || { echo "eco-metal needs CHANGE, METAL_BUILD and FINGERPRINT"; exit 1; }
-	@test "$$(realpath -m $(METAL_BUILD))" != "$$(realpath -m $(BASE))" || { echo "eco-metal: METAL_BUILD must not be the base's folder"; exit 1; }
-	mkdir -p $(METAL_BUILD)
-	rm -f $(METAL_BUILD)/6_final* $(METAL_BUILD)/eco_metal* $(METAL_BUILD)/eco_nets.txt $(METAL_BUILD)/eco_*.def
-	python3 scripts/fingerprint.py check $(BASE)/6_final.def $(FINGERPRINT) || \
-	  { echo "eco-metal: $(BASE)/6_final.def is not the base that $(FINGERPRINT) records"; exit 1; }
-	$(METAL_ENV) ECO_STEP=patch $(PNR) flow/eco_metal.tcl $(METAL_BUILD)/eco_metal_patch.log
-	$(METAL_ENV) $(PNR) flow/eco_metal_route.tcl $(METAL_BUILD)/eco_metal_route.log
-	python3 scripts/eco_metal_nets.py splice $(METAL_BUILD)/eco_patched.def $(METAL_BUILD)/eco_routed.def \
-	  $(METAL_BUILD)/eco_nets.txt $(METAL_BUILD)/eco_spliced.def
-	$(METAL_ENV) ECO_STEP=finish $(PNR) flow/eco_metal.tcl $(METAL_BUILD)/eco_metal_finish.log
-	python3 scripts/eco_metal_nets.py compare $(BASE)/6_final.def $(METAL_BUILD)/6_final.def \
-	  $(METAL_BUILD)/eco_nets.txt $(METAL_BUILD)/eco_metal.rpt $(METAL_BUILD)/eco_metal_drc.rpt $(METAL_BUILD)/6_final_drc.rpt
-	python3 scripts/fingerprint.py check $(METAL_BUILD)/6_final.def $(FINGERPRINT) || \
-	  { echo "eco-metal: the result's base layers differ from $(FINGERPRINT)"; exit 1; }
-	$(PYTHON_EXE) flow/gds_merge.py $(METAL_BUILD)/6_final.def $(METAL_BUILD)/6_final.gds
-
-# Each bad input must stop the stage: a change list that resizes a cell, a base with one cell moved, and
-# a checkout without the release 1.3 tree.
-metal-bad: base $(RELEASE_CHANGES)
-	! $(MAKE) eco-metal CHANGE=tests/cases/eco_bad_resize.txt METAL_BUILD=build/metal/bad_resize
-	mkdir -p build/metal/bad_base
-	awk '!moved && /\+ PLACED \( [0-9]+ [0-9]+ \)/ { match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
-	  sub(/\( [0-9]+ /, "( " x + 54 " "); moved = 1 } { print }' $(BASE)/6_final.def > build/metal/bad_base/6_final.def
-	! cmp -s $(BASE)/6_final.def build/metal/bad_base/6_final.def
-	! $(MAKE) eco-metal CHANGE=$(RELEASE_CHANGES) METAL_BUILD=build/metal/bad_moved BASE=build/metal/bad_base
-	$(MAKE) base-missing
-	@echo "METAL BAD INPUTS: all three stopped the stage"
-
 # The power recovery's own check must stop the stage on a hand change that breaks the margin.
-# It runs on the routed base in a folder of its own.
+# It runs on the routed layout in a folder of its own.
 RECOVER_BAD := build/recover_bad
-recover-bad: base
+recover-bad: full-eco
 	mkdir -p $(RECOVER_BAD)
 	rm -f $(RECOVER_BAD)/5_4_recover*
-	ln -sf $(realpath $(BASE))/5_3_eco.odb $(RECOVER_BAD)/5_3_eco.odb
+	ln -sf $(realpath $(FLOW_BUILD))/5_3_eco.odb $(RECOVER_BAD)/5_3_eco.odb
 	! env FLOW_BUILD=$(RECOVER_BAD) RECOVER_CHANGES=tests/cases/recover_bad.txt $(PNR) flow/recover.tcl $(RECOVER_BAD)/5_4_recover.log
 	grep -q '^CHECK FAIL' $(RECOVER_BAD)/5_4_recover.rpt
 	test ! -e $(RECOVER_BAD)/5_4_recover.odb
@@ -543,7 +465,7 @@ test-function:
 test-lanes2:
 	$(MAKE) sim-lanes2
 
-# The two layouts build side by side: the base and its metal-only stage, and the compact derivative.
+# The two layouts build side by side.
 test-layout:
 	$(MAKE) synth
 	$(MAKE) -j 2 gds compact-gds THREADS=$(CI_LAYOUT_THREADS)
@@ -554,7 +476,7 @@ test-floorplan:
 	$(MAKE) check-chains $(COMPACT_CHECKS)
 
 # Each level's run writes its own folder and log, and the four run side by side.
-early_layout = $(if $(findstring compact,$(1)),$(COMPACT_BUILD),$(BASE))/3_place.def
+early_layout = $(if $(findstring compact,$(1)),$(COMPACT_BUILD),$(FLOW_BUILD))/3_place.def
 ROUTED_CHECKS := placement,macros,grid,routing,slack,constrained,sdc,exceptions
 ROUTED_CHECKS_1600 := slack,constrained,sdc,exceptions
 routed_checks = $(if $(findstring _1600,$(1)),$(ROUTED_CHECKS_1600),$(ROUTED_CHECKS))
@@ -580,4 +502,4 @@ test-equiv:
 	signoff run signoff/prairie_cmb_compact.toml -j $(CI_CHECK_THREADS) --only equiv --out build/signoff/ci-equiv-compact
 
 clean:
-	rm -rf build/synth build/flow build/full build/compact build/views build/compact_views $(BASE_TREE)
+	rm -rf build/synth build/flow build/compact build/views build/compact_views

@@ -1,3 +1,4 @@
+# The prairie_cmb view: the current RTL built full-mask in release 1.0's outline, with its pins at release 1.0's places.
 include = ["signoff/prairie_cmb.limits.toml", "signoff/prairie_cmb_common.toml"]
 design = "design.json"
 patience = 2
@@ -6,18 +7,11 @@ patience = 2
 [vars]
 flow = "build/flow"
 synth = "build/synth"
-base = "build/base13/build/flow"
 
 [files]
 synth = "$synth/prairie_cmb.v"
 def = "$flow/6_final.def"
 gds = "$flow/6_final.gds"
-
-# Release 1.4 is a metal-only change of the release 1.3 base, built from that release's own tree.
-[frozen]
-start = "$base/6_final.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "metal-only release on the release 1.3 base"
 
 [[mode]]
 name = "func"

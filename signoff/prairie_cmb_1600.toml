@@ -8,18 +8,11 @@ patience = 2
 [vars]
 flow = "build/flow"
 synth = "build/synth"
-base = "build/base13/build/flow"
 
 [files]
 synth = "$synth/prairie_cmb.v"
 def = "$flow/6_final.def"
 gds = "$flow/6_final.gds"
-
-# Release 1.4 is a metal-only change of the release 1.3 base, built from that release's own tree.
-[frozen]
-start = "$base/6_final.def"
-keep = ["base_layers", "pins", "outline"]
-reason = "metal-only release on the release 1.3 base"
 
 [[mode]]
 name = "func"
