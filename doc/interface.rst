@@ -410,22 +410,21 @@ access has no fixed latency.
      - 0
      - descriptors that met a full queue
 
-``ID`` is 0x434D0204 at four lanes and 0x434D0202 at two. The metal
-revision is 0x01 in releases 1.0 to 1.3 and 0x02 in release 1.4, a metal-only
-release on the layout of release 1.3. A full-mask release returns to 0x01
-unless the specification gives another value. A metal-only release,
-which changes only the metal layers of a released layout, sets the next value
-on that layout (0x02 first), so the field tells such a release apart from its
-base on silicon (Prairie-CMB specification, section Spare cells and
-metal-only ECO).
+``ID`` is 0x434D0204 at four lanes and 0x434D0202 at two. A metal-only
+release, which changes only the metal layers of a released layout, sets the
+metal revision to the next value on that layout, so the field tells such a
+release apart from its base on silicon (Prairie-CMB specification, section
+Spare cells and metal-only ECO). The metal revision is 0x01 in releases 1.0
+to 1.3 and 0x02 in release 1.4, a metal-only release on the layout of
+release 1.3.
 
-The compact derivative of release 2.0 is a second base, built full-mask from
-release 1.4's RTL in a smaller outline, and it reads the same ``ID``, metal
-revision 0x02 included. ``ID`` therefore cannot tell the two bases apart, and
-a chip holds only one of them. Metal revisions come from one sequence across
-both bases, so the next metal-only release of either base takes 0x03 and no
-value is used on both (Prairie-CMB specification, section Compact
-derivative).
+Release 2.1 has two views, ``prairie_cmb`` and the compact derivative. Both
+are full-mask builds and read metal revision 0x02, the value that the
+testbench expects and that both views of release 2.0 read. ``ID`` therefore
+cannot tell release 2.1 from release 2.0 on silicon, nor one view from the
+other, and a chip holds only one view. Metal revisions come from one sequence
+across both views, so the next metal-only release of either takes 0x03 and no
+value is used on both (Prairie-CMB specification, section Revision field).
 
 ``FILL_DROPPED`` and ``DESC_DROPPED`` are sticky flags beside the drop
 counters. A flag is set by every drop that its counter sees (a fill beat into
@@ -471,8 +470,12 @@ reset.
 - While the core is in reset, or not yet seen ready after either reset, the
   slave answers every access with SLVERR and no effect, and ``s_axi_bvalid``
   or ``s_axi_rvalid`` is sampled high at the first ``s_axi_aclk`` edge after
-  the handshake. An access that
-  was waiting for the core when a reset hit is answered SLVERR.
+  the handshake.
+- An access that was waiting for the core when ``rst_n`` fell is answered
+  exactly once, with SLVERR unless the core's answer reached the slave first.
+  ``s_axi_bvalid`` or ``s_axi_rvalid`` is then first sampled high at the fourth
+  ``s_axi_aclk`` edge after ``rst_n`` falls, or at the fifth where the fall
+  comes too close before an edge to be seen at it.
 - An access that starts 8 or more ``s_axi_aclk`` cycles after both reset pins
   are high is answered normally. One that starts earlier, the first cycle after
   a reset included, gets either SLVERR with no effect or a normal answer.

@@ -351,12 +351,20 @@ synchronously, because no ASAP7 scan flop has an asynchronous reset.
   ``s_axi_aclk``. Both assert as soon as either pin is low and clear both
   halves of both handshakes, so a request or answer in flight is dropped on
   both sides whichever reset it was.
+- The slave reads ``rst_link_axi`` only through two flops of its own. Its
+  wait and response registers are not reset by the link reset, and an
+  asynchronous assertion could reach their D pins on both sides of one edge,
+  leaving a waiting access with no response or two. ``link_meta`` samples
+  ``rst_link_axi``, which sets it, and every other register of the slave reads
+  the retimed copy ``link_down``, so all of them see the reset at one edge, two
+  ``s_axi_aclk`` edges after ``rst_link_axi``. The handshake halves in
+  ``s_axi_aclk`` stay on ``rst_link_axi``, which resets them.
 - ``core_ready`` is a ``clk`` flag, 0 while ``rst_link_core`` lasts and 1
   after, synchronized into ``s_axi_aclk`` by a ``cmb_sync`` that
-  ``rst_link_axi`` resets. While it reads 0 the slave answers every access at
-  once with SLVERR and no effect, and an access whose link reset hits while it
-  waits is also answered SLVERR. No access is forwarded until the core is seen
-  ready again.
+  ``link_down`` resets. While it reads 0 the slave answers every access with
+  SLVERR and no effect, and an access that waits when ``link_down`` rises is
+  answered SLVERR at the next edge. No access is forwarded until the core is
+  seen ready again.
 
 What each reset alone does:
 
@@ -394,13 +402,26 @@ the reset applied so that nothing in flight at assertion leaves after release.
 That makes 22 cycles, and we round up to 32 for margin.
 
 Because ``rst_n`` also asserts the link reset, it must last long enough in
-``s_axi_aclk`` too. One edge clears the handshake half and the ready
-synchronizer, up to one more is lost to the phase between the clocks, and we
-keep two for margin, so 4 cycles. The AXI4-Lite reset needs the same 4
+``s_axi_aclk`` too. One edge clears the handshake half, up to one more is lost
+to the phase between the clocks, and we keep two for margin, so 4 cycles. The
+slave's retimed copy ``link_down`` stays high for as many edges as
+``rst_link_axi``, two edges later, so it clears the ready synchronizer within
+the same length. The AXI4-Lite reset needs the same 4
 ``s_axi_aclk`` cycles for the slave and its half, and 8 ``clk`` cycles, the
 same time at the nominal ratio, for the link reset on the core side. At the
 nominal clocks 32 ``clk`` cycles (21.3 ns) already exceed 4 ``s_axi_aclk``
 cycles (5.3 ns).
+
+After both pins are high, ``rst_link_axi`` falls at the second ``s_axi_aclk``
+edge, ``link_down`` two edges later, and the ready synchronizer shows the core
+ready two edges after that, at the sixth edge. ``core_ready`` has risen by
+then, at the third ``clk`` edge after release. An access whose valid is first
+sampled at the sixth edge is accepted at the seventh and forwarded. A release
+that comes too close before an edge costs one more edge, so an access that
+starts 8 or more ``s_axi_aclk`` cycles after both pins are high is answered
+normally, which the interface document gives in section Resets. These counts
+are read from the RTL. No bench run measures them, and the bench's reset runs
+only allow SLVERR before the first normal answer.
 
 Clock gating
 ============
@@ -919,7 +940,10 @@ downsizes cells or moves them to a higher threshold voltage, with 625 ps
 binding. It touches no cell on a path with less than 31.25 ps of setup slack,
 and every path through a changed cell keeps at least 31.25 ps. That margin is
 the wire allowance of the cluster distance (section Cluster distance), so a
-metal fix through a spare still meets timing after recovery. The step reports
+metal fix through a spare still meets timing after recovery. Its final rounds,
+up to ten, extract the wires once more and take back every changed cell that
+then misses a margin itself, threshold swaps included, as well as the changes
+around any endpoint or slew that the extraction moved past its limit. The step reports
 what it changed, the slack by path group before and after, and the power it
 saved.
 
@@ -1102,13 +1126,19 @@ side by side, placed at the centre of the bit's loads, and the bit's net is on
 one of the two. A metal change moves the net to the other cell over a few
 microns.
 
-The field is 0x01 in releases 1.0 to 1.3, every full-mask release so far. A
-metal-only release sets it to the next value on its base by moving bit nets
-between the two cells of their pairs. Release 1.4, the first metal-only
-release, reads 0x02 (``ID`` 0x434D0204 at four lanes). The next full-mask base
-returns to 0x01 unless this specification gives another value. The register
-is specified in the interface document (Prairie-CMB interface, section
-Registers).
+A metal-only release sets the field to the next value on its base by moving
+bit nets between the two cells of their pairs. The field is 0x01 in the
+full-mask releases 1.0 to 1.3, and release 1.4, the first metal-only release,
+reads 0x02 (``ID`` 0x434D0204 at four lanes). A full-mask base returns to
+0x01 unless this specification gives another value.
+
+The testbench expects 0x02, and this specification gives 0x02 to the
+full-mask builds that followed release 1.4. Release 2.0's compact derivative
+and both views of release 2.1 read 0x02, so ``ID`` cannot tell release 2.1
+from release 2.0 on silicon, nor one view from the other. Metal revisions come
+from one sequence across both views, and the next metal-only release of either
+takes 0x03. The register is specified in the interface document (Prairie-CMB
+interface, section Registers).
 
 Base fingerprint
 ----------------
@@ -1116,11 +1146,16 @@ Base fingerprint
 ``scripts/fingerprint.py`` reads the routed base's DEF and writes a digest for
 each placement row of every instance's master, location, orientation and
 status (fill, decap and taps included), the count of instances by master and
-the die area. ``flow/fingerprint_release12.txt`` is the fingerprint of
-release 1.2 and ``flow/fingerprint_release13.txt`` that of release 1.3, each
-generated by that script and committed. The metal-only stage
-stops on a base whose fingerprint differs, so a metal-only release is built
-on, and frozen against, the layout that was released.
+the die area. Each fingerprint is generated by that script and committed.
+The layouts of release 2.1 have ``flow/fingerprint_release21.txt``
+(``prairie_cmb``) and ``flow/fingerprint_compact21.txt``
+(``prairie_cmb_compact``), and ``make check-generated-layout`` writes both
+again from the routed layouts and compares them. The fingerprints of earlier
+bases stay as records (``flow/fingerprint_release12.txt``,
+``flow/fingerprint_release13.txt`` and ``flow/fingerprint_compact20.txt``).
+The metal-only stage stops on a base whose fingerprint differs, so a later
+metal-only release checks its base against the release 2.1 fingerprint of
+its view and is built on, and frozen against, the layout that was released.
 
 Metal-only ECO
 --------------
@@ -1141,39 +1176,46 @@ Metal-only ECO
   any net outside the change list has changed its wiring.
 - Fill, GDS and the hand-off views follow as in the base flow.
 
-A metal-only build is signed off under the grade's own configuration
-(``signoff/prairie_cmb.toml`` and ``signoff/prairie_cmb_1600.toml``), whose
-locked limits apply, with a ``[frozen]`` check against the base's routed DEF
-that keeps base layers, pins and outline. ``make check-spares`` reads the
-change list, and the spares that it uses are exempt from the tie and output
+A metal-only build is signed off under the locked limits of its grade, with
+a ``[frozen]`` check against the base's routed DEF that keeps base layers,
+pins and outline. Release 1.4 was signed off this way. Both views of release
+2.1 are full-mask, so their configurations (``signoff/prairie_cmb.toml``,
+``signoff/prairie_cmb_1600.toml`` and the two compact ones) hold no
+``[frozen]`` check. ``make check-spares`` reads a change list when one is named
+(``CHANGES``), and the spares that it uses are exempt from the tie and output
 rules.
 
 Releases 1.2 and 1.3 accepted the stage with two test changes, a revision
 move and a spare flop and gate in a register path of the registers unit, each
 judged against the RTL patched to match it. Release 1.4's own change list
-holds both cases, so the test changes are retired. The stage's two bad-input
-tests (a change list that resizes a cell, a base with one cell moved) stay in
-``make metal-bad``.
+holds both cases, so the test changes are retired.
+
+The stage (``flow/eco_metal.tcl``, ``flow/eco_metal_route.tcl`` and
+``scripts/eco_metal_nets.py``) stays in the tree, but no make target or CI
+step of release 2.1 runs it. It runs at commit 721638e, where ``make gds``
+builds release 1.4 with it and ``make metal-bad`` gives it its two bad inputs
+(a change list that resizes a cell, a base with one cell moved).
 
 Functional metal-only release
 -----------------------------
 
-Release 1.4 adds the sticky drop flags ``FILL_DROPPED`` and
+Release 1.4 added the sticky drop flags ``FILL_DROPPED`` and
 ``DESC_DROPPED`` (``STATUS`` bits 10 and 11, Prairie-CMB interface, section
 Registers) as a metal-only release of release 1.3. ``rtl/``, the model, the
-bench and ``design.json`` hold release 1.4, the function that ships.
+bench and ``design.json`` hold release 1.4's function, and release 2.1 adds
+only the slave's link reset change to the RTL (section Release 2.1). The
+change lists below stay in the tree with the stage.
 
 Base
-  The base is release 1.3 exactly as released. ``make base`` takes the whole
-  release 1.3 tree (RTL, constraints, flow and settings) from the release
-  commit in this repository, builds it in ``build/base13`` with that tree's
-  own Makefile, and checks the routed DEF against
+  The base was release 1.3 exactly as released. At commit 721638e,
+  ``make base`` takes the whole release 1.3 tree (RTL, constraints, flow and
+  settings) from release commit 5f2da9f, builds it in ``build/base13`` with
+  that tree's own Makefile, and checks the routed DEF against
   ``flow/fingerprint_release13.txt``. A checkout without the release commit
-  stops with a message and builds nothing. ``make gds`` runs the metal-only
-  stage on that base with the release change list, so the layout of record is
-  never a full-mask build of the current RTL. The full-mask stages
-  (``make full-gds``) build the current RTL into ``build/full`` for the next
-  base.
+  stops with a message and builds nothing. ``make gds`` there runs the
+  metal-only stage on that base with the release change list. The current
+  Makefile has no ``make base``, and its ``make gds`` builds the current RTL
+  full-mask.
 
 Change list
   ``flow/release14_logic.txt`` moves revision bits 0 and 1 and builds the two
@@ -1211,21 +1253,20 @@ Scan stitching by metal
   their balance rule.
 
 Sign-off
-  Release 1.4 gets every check that a base gets: the bench, coverage and
+  Release 1.4 got every check that a base gets: the bench, coverage and
   mutants on the new RTL, the bench on the final netlist, ``rtl`` and
   ``equiv`` against the new RTL, timing in both modes at SS, TT and FF, IR
   drop, DRC, LVS, the views and the record, at both grades and under
-  ``--release``. The hand-off views are rebuilt from the metal-only layout.
+  ``--release``. Its hand-off views were rebuilt from the metal-only layout.
 
 Compact derivative
 ==================
 
-Release 2.0 adds a second physical view of ``prairie_cmb``, the compact
-derivative. It is release 1.4's RTL, unchanged, built full-mask in a smaller
-outline. The array holds 112 instances, so every square micron of the macro
-counts 112 times on the chip. Release 1.4, the metal-only release on the
-release 1.3 base in release 1.0's outline, stays as it is. A chip holds one of
-the two views, never both.
+The compact derivative is a second physical view of ``prairie_cmb``, the
+same RTL built full-mask in a smaller outline. It was added in release 2.0,
+built from release 1.4's RTL. The array holds 112 instances, so every square
+micron of the macro counts 112 times on the chip. A chip holds one of the two
+views, never both.
 
 The derivative is built by the same scripts. ``flow/settings.tcl`` takes the
 outline by ``FLOW_OUTLINE``, and each outline file
@@ -1235,8 +1276,8 @@ on rail overhang, placement density and padding. ``make compact-gds`` builds
 the derivative into ``build/compact``, and ``make compact-checks`` checks it.
 
 Measured figures in this section come from compact build 2, the second build
-of the derivative, unless release 1.4's base is named, and each is given once
-with its run.
+of the derivative in release 2.0, unless release 1.4's base is named, and
+each is given once with its run. Those of release 2.1 are not yet measured.
 
 Outline
 -------
@@ -1255,7 +1296,7 @@ compact levels is 28,200 um\ :sup:`2` (``die_area_um2``).
    :widths: 34 33 33
 
    * - item
-     - release 1.4
+     - release 1.0's outline
      - compact derivative
    * - die
      - 158.328 x 197.910 um, 31,335 um\ :sup:`2`
@@ -1282,9 +1323,9 @@ compact levels is 28,200 um\ :sup:`2` (``die_area_um2``).
 The SRAM columns set the height and the ratio sets the width, so the area is
 taken from the band and the centre column. The compact outline file states
 70.5%, the standard cells at RTL freeze with the SRAMs' 11,236 um\ :sup:`2` on
-the derivative's core. The floorplan check measures the synthesized netlist of
-release 1.4's RTL (7,303 um\ :sup:`2` of cells) and fails a figure more than
-1.5 points from the one stated.
+the derivative's core. The floorplan check measures the synthesized netlist
+(7,303 um\ :sup:`2` of cells for release 1.4's RTL) and fails a figure more
+than 1.5 points from the one stated.
 
 SRAM columns and pins
 ---------------------
@@ -1386,12 +1427,13 @@ in for the setting to try the check.
 Power grid
 ----------
 
-Release 1.0's outline as built has two weak places. The west channel's M5
-strap of the pitch falls in an SRAM keep-out, so its VDD rails run 5.370 um
-past their last via on release 1.4's base, at (35.046, 195.750), with VSS at
-4.668 um elsewhere. The top rows of the centre lie above the last M6 strap.
-Release 1.4 keeps its grid, and its outline file bounds the overhang by what
-was built, 5.4 um. The derivative designs both out:
+Release 1.0's grid has two weak places. The west channel's M5 strap of the
+pitch falls in an SRAM keep-out, so its VDD rails run 5.370 um past their last
+via on release 1.4's base, at (35.046, 195.750), with VSS at 4.668 um
+elsewhere. The top rows of the centre lie above the last M6 strap. The
+``prairie_cmb`` view keeps release 1.0's grid, with M5 straps of the pitch
+alone at an offset of 0.30 um, and its outline file bounds the overhang at
+5.4 um, as release 1.0 built it. The derivative designs both out:
 
 - M5 straps are 0.12 um wide at a 5.4 um pitch with an offset of 2.7 um. The
   core is 27 pitches wide, so 2.7 um remain at both core edges.
@@ -1425,25 +1467,22 @@ gives the figures of record.
 Closure
 -------
 
-The RTL, the model and the bench are those of release 1.4 and do not change.
-Release 1.4's ``rtl`` and ``equiv`` checks compare its frozen layout with the
-current ``rtl/``, so any RTL change made for the derivative would break
-release 1.4's sign-off at both grades. The derivative therefore closes with
-physical levers only: floorplan, synthesis and placement settings, sizing,
-threshold voltage, clock tree, routing and ECO. A miss that only an RTL change
-could close is listed with the report that shows it.
+In release 2.0 the derivative was closed with physical levers only
+(floorplan, synthesis and placement settings, sizing, threshold voltage, clock
+tree, routing and ECO), because release 1.4's ``rtl`` and ``equiv`` checks
+compared its frozen layout with the current ``rtl/``. Both views are
+full-mask builds of the one ``rtl/``, so an RTL change reaches both and is
+signed off in both.
 
 Every other figure of a base holds at both grades, as for release 1.3. The
-standard-cell power on the workload may be no higher than that of the same RTL
-built full-mask in release 1.0's outline (``make full-gds``) and measured the
-same way, so that the area is not bought with power.
+standard-cell power on the workload may be no higher than that of the
+``prairie_cmb`` view, the same RTL built full-mask in release 1.0's outline
+(``make gds``), measured the same way, so that the area is not bought with
+power.
 
-The derivative reads ``ID`` 0x434D0204, which the locked bench expects. It is
-a full-mask base, and this specification gives its revision field as 0x02
-(section Revision field). The two bases cannot be told apart by ``ID``, and a
-chip holds only one of them. Metal revisions come from one sequence across
-both bases, so the next metal-only release of either takes 0x03 (Prairie-CMB
-interface, section Registers).
+The derivative reads ``ID`` 0x434D0204, as the ``prairie_cmb`` view does
+(section Revision field). The two views cannot be told apart by ``ID``, and a
+chip holds only one of them.
 
 Views and sign-off
 ------------------
@@ -1454,7 +1493,64 @@ parasitics, Liberty and SDC files alike). The cell inside stays
 ``prairie_cmb``, so a chip instantiates ``prairie_cmb`` with either view. The
 one layout is signed off at both grades, at 1.5 GHz under
 ``prairie_cmb_compact`` and at 1.6 GHz under ``prairie_cmb_compact_1600``.
-``make signoff`` covers these two levels and release 1.4's.
+``make signoff`` covers these two levels and the two of the ``prairie_cmb``
+view.
+
+Release 2.1
+===========
+
+Release 2.1 changes the RTL in one place. The AXI4-Lite slave reads the link
+reset only through two flops of its own (``link_meta``, ``link_down``), so
+that a waiting access is answered exactly once whatever the reset's phase
+against ``s_axi_aclk`` (section Clocks and resets). The rest of the RTL is
+release 2.0's, which has release 1.4's function.
+
+Both views are full-mask builds of this RTL from the same stage scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 32 28 20
+
+   * - view
+     - outline and pins
+     - power grid
+     - build
+   * - ``prairie_cmb``
+     - release 1.0's, 158.328 x 197.910 um, pins at release 1.0's places
+       (``flow/outline_release10.tcl``, ``flow/pins_release10.txt``)
+     - release 1.0's, rail ends bounded at 5.4 um
+     - ``make gds``, ``build/flow``
+   * - ``prairie_cmb_compact``
+     - the derivative's, 150.120 x 187.650 um
+       (``flow/outline_compact.tcl``)
+     - the derivative's (section Compact derivative), rail ends bounded
+       at 3.0 um
+     - ``make compact-gds``, ``build/compact``
+
+The ``prairie_cmb`` view is a new base, and its sign-off has no ``[frozen]``
+check. ``make full-gds`` is the same as ``make gds``. Spare clusters are still placed
+in both views by the rule of section Clusters, and no metal-only change uses
+them.
+
+``ID`` stays 0x434D0204 at four lanes. Both views read metal revision 0x02,
+which the testbench expects, so ``ID`` cannot tell release 2.1 from release
+2.0 on silicon (section Revision field). The next metal-only release of
+either view takes 0x03.
+
+The metal-only stage and release 1.4's change lists
+(``flow/release14_logic.txt``, ``flow/release14_scan.txt``) stay in the tree
+but are not part of the build or CI. They run at commit 721638e, with the
+release 1.3 base build (``make base``, from release commit 5f2da9f) and
+``make metal-bad`` (section Metal-only ECO). The fingerprints of the two new
+layouts are ``flow/fingerprint_release21.txt`` and
+``flow/fingerprint_compact21.txt``, which ``make check-generated-layout``
+checks, and a later metal-only release checks its base against them.
+
+The power recovery's final rounds take back every changed cell that misses a
+margin itself, threshold swaps included, in up to ten rounds (section Power
+recovery).
+Before, a swap that missed its margin after the final extraction was left to
+the step's check, which stopped the build of the ``prairie_cmb`` view.
 
 Verification
 ============
