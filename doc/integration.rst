@@ -59,45 +59,33 @@ Scan chains
 ===========
 
 Each ``clk`` chain holds the flops of one vertical stripe of the core and
-takes one root clock branch after the other. The order is that of the routed
-netlist (``prairie_cmb.v``), which the chip's test patterns must follow. The
-spare flops are on no chain in release 1.3.
-
-Release 1.4 puts its two status flag flops on the chains by metal. For each
-flop, the scan lines of its change list (``flow/release14_scan.txt``) break
-one stitch of a shortest ``clk`` chain, pass it through the flop and move the
-flop's ``SE`` from its tie cell to the nearest ``scan_en`` net. Chain 8 then
-has an even length and no longer inverts its data, while chain 6 does.
+takes one root clock branch after the other. The order is that of the view's
+routed netlist (``prairie_cmb.v`` or ``prairie_cmb_compact.v``), which the
+chip's test patterns must follow. Both views of release 2.1 are stitched by
+the layout flow in their own builds, so the patterns must come from release
+2.1's netlists. Every flop of the RTL is on a chain except the eight flops of
+the four reset synchronizers, and the spare flops are on none.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 54
+   :widths: 40 30 30
 
    * - chain
-     - release 1.3
-     - release 1.4 scan lines
-   * - ``clk`` 0 to 5, 7, 9 to 15
-     - 676 each
-     - unchanged
-   * - ``clk`` 6
-     - 676, true
-     - 677, inverted, ``spare_c2_flop_clk_0`` is the 11th flop
-   * - ``clk`` 8
-     - 675, inverted
-     - 676, true, ``spare_c6_flop_clk_0`` is the 12th flop
+     - ``prairie_cmb``
+     - ``prairie_cmb_compact``
+   * - ``clk`` 0 to 15
+     - 676 each, 677 in chain 7
+     - 676 each, 677 in chain 7
    * - ``s_axi_aclk`` 16
-     - 97, inverted
-     - unchanged
+     - 99
+     - 99
    * - all
-     - 10,912 flops
-     - 10,914 flops
+     - 10,916 flops
+     - 10,916 flops
 
-The release 1.3 figures come from ``make check-scan`` on the base's routed
-netlist, and the release 1.4 figures from ``make check-chains`` and ``make
-check-scan`` on the release layout with its change list (run ``release14``).
-Sign-off gives the four ``SI`` pins of the new stitches 21.4 ps to 27.1 ps of
-hold slack at FF in shift mode, at both grades, against the design's worst of
-6.5 ps.
+The figures are those of release 2.1 (run ``release21``), from the chain and
+scan checks that ``make checks`` and ``make compact-checks`` run on each
+view's routed layout. A chain of odd length inverts its data.
 
 Power
 =====
@@ -110,10 +98,10 @@ Power
   the chip's M8 and M9 grid is the chip's own budget and comes on top.
 - Idle instances (attention layers) stop their pipelines with four root clock
   gates. The SRAMs stay clocked with chip enable low.
-- For the chip's power budget, release 1.4 draws the figures below at the
-  typical corner (run ``release14``; release 1.3's are the same to 0.01 mW). The SRAM figures are the specification's
-  allowance of 2 mW (2.14 mW at 1.6 GHz) per SRAM over its typical-only
-  Liberty, so they are estimates.
+- For the chip's power budget, the ``prairie_cmb`` view of release 2.1
+  draws the figures below at the typical corner (run ``release21``). The SRAM
+  figures are the specification's allowance of 2 mW (2.14 mW at 1.6 GHz) per
+  SRAM over its typical-only Liberty, so they are estimates.
 
   .. list-table::
      :header-rows: 1
@@ -123,31 +111,38 @@ Power
        - 1.5 GHz
        - 1.6 GHz
      * - standard cells on the workload, power check
-       - 50.63 mW
-       - 54.02 mW
+       - 50.51 mW
+       - 53.88 mW
      * - standard cells on the workload, sign-off
-       - 50.29 mW
-       - 53.64 mW
+       - 50.15 mW
+       - 53.49 mW
      * - standard cells, idle
-       - 4.21 mW
-       - 4.48 mW
+       - 4.44 mW
+       - 4.72 mW
      * - total on the workload, sign-off, SRAMs included
-       - 149.3 mW
-       - 159.3 mW
+       - 149.2 mW
+       - 159.2 mW
 
-  Release 1.2's standard cells drew 56.73 and 60.53 mW on the workload and
-  4.54 and 4.83 mW idle (power check).
+  The standard-cell power of ``prairie_cmb_compact`` on the workload must
+  not exceed that of ``prairie_cmb`` (Prairie-CMB specification, section
+  Compact derivative).
 
 Hand-off views
 ==============
 
-``make views`` writes every view from the routed macro. Each Liberty model is
-written in a session with its corner alone, so the fast view keeps the fast
-clock-to-output delays, and each SDC in a session with one mode at one grade.
-The layout, netlist, parasitics and Liberty models serve both grades. The SDCs
-of a grade differ only in the core period and the budgets that follow it
-(``constraints/grade.sdc``), and the 1.5 GHz pair keeps the names of
-release 1.0.
+Release 2.1 hands off two physical views of ``prairie_cmb``, both full-mask
+builds of the same RTL. ``prairie_cmb`` has release 1.0's outline (158.328 by
+197.910 um) with every pin at release 1.0's place, and
+``prairie_cmb_compact`` has the compact derivative's outline (section Compact
+derivative). A chip takes one of them for all its instances.
+
+``make views`` writes every view of ``prairie_cmb`` into ``build/views`` from
+the routed macro. Each Liberty model is written in a session with its corner
+alone, so the fast view keeps the fast clock-to-output delays, and each SDC in
+a session with one mode at one grade. The layout, netlist, parasitics and
+Liberty models serve both grades. The SDCs of a grade differ only in the core
+period and the budgets that follow it (``constraints/grade.sdc``), and the
+1.5 GHz pair keeps the names of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -199,11 +194,11 @@ the port registers at SS and FF. Sign-off picks that pin again in each
 session, so its budgets can differ from the SDC's by the few picoseconds
 between two such registers. ``make check-sdc`` allows a path from an input or
 to an output that difference, measured between the two pins, on top of
-0.5 ps. On the release layout the core clock's two pins lie 0.51 ps apart at
-SS and 0.62 ps at FF.
+0.5 ps. On the ``prairie_cmb`` layout of release 2.1 the core clock's two pins
+lie 0.34 ps apart at SS and 1.14 ps at FF (run ``release21``).
 
-Shift mode holds ``scan_en`` high. The shift SDCs hold it at the 10,914 scan
-flops' ``SE`` pins rather than at the port, leave the ``SE`` pins of the four
+Shift mode holds ``scan_en`` high. The shift SDCs hold it at the ``SE`` pin of
+every scan flop rather than at the port, leave the ``SE`` pins of the four
 root clock gates free and make paths from ``scan_en`` false, since it is
 static during shift. Held at the port, the value would reach the gates'
 ``SE`` pins as well. The kit's ICG has a fall-only ``CLK`` to ``GCLK`` arc
@@ -226,11 +221,17 @@ From release 1.2 a later release may change only the metal layers of a
 released layout, its base, by connecting spare cells that the base already
 holds (Prairie-CMB specification, section Spare cells and metal-only ECO).
 Such a release sets ``ID[15:8]``, the metal revision, to the next value on its
-base, while the full-mask releases 1.0 to 1.3 read 0x01 there (Prairie-CMB
-interface, section Registers). Release 1.4, the first, reads 0x02 on the
-release 1.3 base and adds the ``STATUS`` flags ``FILL_DROPPED`` and
-``DESC_DROPPED``. After a metal-only release the chip team reads
-``ID`` from each instance to tell which layout it carries. ``ID[31:16]`` and
+base (Prairie-CMB interface, section Registers). Release 1.4 was a metal-only
+release on the release 1.3 base, read 0x02 and added the ``STATUS`` flags
+``FILL_DROPPED`` and ``DESC_DROPPED``.
+
+Release 2.1 holds no metal-only layout. Both of its views are full-mask
+builds and read metal revision 0x02, as both views of release 2.0 did, so
+``ID`` cannot tell release 2.1 from release 2.0, and the chip's records must
+say which release and view it holds. Spare cells are placed in both views.
+The next metal-only release of either view takes 0x03 and is built on that
+view's release 2.1 layout. After such a release the chip team reads ``ID``
+from each instance to tell which layout it carries. ``ID[31:16]`` and
 ``ID[7:0]`` keep their meaning.
 
 A metal-only release hands off the same views as its base, and they change
@@ -262,17 +263,17 @@ parasitics and Liberty models.
 Compact derivative
 ==================
 
-Release 2.0 adds a second physical view of the same module, the compact
-derivative: release 1.4's RTL built full-mask in a 150.120 by 187.650 um
-outline (Prairie-CMB specification, section Compact derivative). A chip takes
-one of the two views for all its instances, and the two are not
-interchangeable. Their outlines differ, and so do the x places of the south
-and north pins, which keep their edges, layers and order. The west and east
-descriptor pins keep the same y offsets in both, so instances of the
-derivative abut west to east as release 1.4's do, and the array pitch shrinks
-to the derivative's width and height. Function, cycles, registers and ``ID``
-(0x434D0204) are the same, so software cannot tell the two apart, and the
-chip's records must say which view it holds.
+The compact derivative is the second physical view of the module, the same
+RTL as ``prairie_cmb`` built full-mask in a 150.120 by 187.650 um outline
+(Prairie-CMB specification, section Compact derivative). It was added in
+release 2.0. A chip takes one of the two views for all its instances, and the
+two are not interchangeable. Their outlines differ, and so do the x places of
+the south and north pins, which keep their edges, layers and order. The west
+and east descriptor pins keep the same y offsets in both, so instances of the
+derivative abut west to east as those of ``prairie_cmb`` do, and the array
+pitch shrinks to the derivative's width and height. Function, cycles,
+registers and ``ID`` (0x434D0204) are the same, so software cannot tell the
+two apart, and the chip's records must say which view it holds.
 
 ``make compact-views`` writes the derivative's views into
 ``build/compact_views`` under the name ``prairie_cmb_compact``. The cell in
@@ -282,7 +283,7 @@ every view stays ``prairie_cmb``.
    :header-rows: 1
    :widths: 40 60
 
-   * - release 1.4 view
+   * - ``prairie_cmb`` view
      - compact derivative view
    * - ``prairie_cmb.gds``, ``.lef``, ``.v``, ``.spef``
      - ``prairie_cmb_compact.gds``, ``.lef``, ``.v``, ``.spef``
@@ -293,10 +294,9 @@ every view stays ``prairie_cmb``.
    * - ``prairie_cmb_1600_func.sdc``, ``prairie_cmb_1600_shift.sdc``
      - ``prairie_cmb_compact_1600_func.sdc``, ``prairie_cmb_compact_1600_shift.sdc``
 
-The derivative's views are checked as release 1.4's are
+The derivative's views are checked as those of ``prairie_cmb`` are
 (``make compact-check-models``, ``compact-check-sdc``,
 ``compact-check-abutment``). ``make compact-check-lef`` holds its abstract to
-release 1.4's: the same ports, directions, edges, layers and order of pins
-along each edge. Its scan chains are stitched by the same flow, 16 ``clk``
-chains of 676 or 677 flops and one ``s_axi_aclk`` chain of 97, in the order
-of its own routed netlist.
+that of ``prairie_cmb``, with the same ports, directions, edges, layers and
+order of pins along each edge. Its scan chains are stitched by the same flow,
+in the order of its own routed netlist (section Scan chains).

@@ -4,7 +4,7 @@ Release notes
 
 Prairie-CMB has been released in release 1.0's outline as ``prairie_cmb``
 since release 1.0, and from release 2.0 also as the compact derivative,
-``prairie_cmb_compact``. The releases from 1.1 to 2.0 follow, oldest first.
+``prairie_cmb_compact``. The releases from 1.1 to 2.1 follow, oldest first.
 Each names its release commit and the run whose figures it gives, and keeps
 the open items and caveats that it carried. Release 1.0 is recorded in
 ``runs/release.rst``, and every run named here has a row in ``runs/runs.rst``.
@@ -911,3 +911,89 @@ not run):
 - The full-mask build in release 1.0's outline was judged by ``--only`` runs
   (placement, routing, slack, power, ir) and the project's clock, threshold
   voltage, spare and power checks, not by a whole sign-off run.
+
+Release 2.1
+===========
+
+Changes
+-------
+
+Release 2.1 mends the AXI4-Lite slave's use of the link reset. The slave read
+the asynchronously asserted ``rst_link_axi`` as data in registers that the
+link reset does not reset, so ``rst_n`` falling alone near an ``s_axi_aclk``
+edge could leave a waiting access unanswered, which hangs the register bus,
+or answer it twice. ``link_meta`` now samples the reset and every other
+register of the slave reads its retimed copy ``link_down``. A waiting access
+hit by ``rst_n`` alone is answered SLVERR at the fourth ``s_axi_aclk`` edge
+after the pin falls, two edges later than before, and a refused access still
+at the first edge after its handshake (Prairie-CMB interface, section
+Resets). ``make reset-split`` sweeps the reset across an edge on the slave's
+gate netlist with a delay of its own on each register's D pin, and ``make
+reset-split-bad`` must fail on the slave before the change. CI runs both.
+
+Both views are full-mask builds of the new RTL. ``prairie_cmb`` keeps release
+1.0's outline, pin places and grid, and is no longer release 1.4's metal-only
+layout on the release 1.3 base. The metal-only stage and release 1.4's change
+lists stay in the tree and run at commit 721638e. The power recovery's final
+rounds take back swaps that miss a margin and run up to ten rounds, which
+the ``prairie_cmb`` build needed (``runs/release21.rst``, section Layouts).
+The documents give twelve sentences more exactly, with no change of
+function.
+
+Release build
+-------------
+
+Release commit 40d6c8d, run ``release21`` (``runs/release21.rst``). The commit
+was cloned with an empty ``build/``, and both layouts, built side by side at
+six threads, came out byte for byte those of the working build
+(``prairie_cmb`` DEF ``c12e39d8...``, compact DEF ``d1a94013...``). ``make
+signoff`` at eight threads gave SIGNOFF PASS at ``prairie_cmb``,
+``prairie_cmb_1600``, ``prairie_cmb_compact`` and
+``prairie_cmb_compact_1600``, 29 checks each, and every project, view and
+floorplan check of both layouts passed (``runs/signoff/release21*.txt``).
+
+Figures
+-------
+
+The figures of both views at both grades are in the README's table, from run
+``release21`` on commit 40d6c8d. Against release 2.0.1 (run ``release201``),
+at 1.5 GHz and then 1.6 GHz:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - ``prairie_cmb``, 2.0.1 to 2.1
+     - ``prairie_cmb_compact``, 2.0.1 to 2.1
+   * - setup at SS
+     - +45.1 to +50.0 ps, +11.1 to +16.0 ps
+     - +52.8 to +44.0 ps, +11.1 to +11.6 ps
+   * - hold at FF
+     - +6.5 to +7.7 ps
+     - +6.9 to +8.2 ps
+   * - standard-cell power on the workload (check-power)
+     - 50.63 to 50.51 mW, 54.02 to 53.88 mW
+     - 50.15 to 49.95 mW, 53.51 to 53.29 mW
+   * - static IR drop, worst rail
+     - 1.63% to 1.60%, 1.73% to 1.71%
+     - 1.62% to 1.79%, 1.73% to 1.91%
+   * - placed cells, area
+     - 55,634 to 55,934, 8,691 to 8,709 um\ :sup:`2`
+     - 56,548 to 55,825, 8,756 to 8,675 um\ :sup:`2`
+   * - spares
+     - 730 in 38 clusters, 13 used, to 716 in 38, none used
+     - 678 in 35 clusters to 680 in 35, none used
+
+Open items and caveats
+----------------------
+
+The README lists what is open. Six caveats of release 1.4.1 rested on its
+metal-only layout and describe no shipped view now: ``desc_out_row[6]`` at
+31.24 ps after recovery, the spares' cost and the two hold classes on
+release 1.3's base, the metal stage's untimed scratch routing, no seeded DRC
+on release 1.4's metal, the change list's budget from placed wires, and the
+spare buffer on the CLEAR decode. Two rest on the RTL and stay: that the
+local gates move no cycle rests on the bench, and no test reaches the high
+bit of the fill-drop counter (``u_csr.fill_drops[22]``). Neither was looked
+at again for release 2.1.

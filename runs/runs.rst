@@ -403,6 +403,22 @@ the router's violations, and area is the placed standard-cell area.
      - n/a
      - 0
      - 8,691; 8,756
+   * - full21
+     - full-mask ``prairie_cmb`` of release 2.1's RTL in release 1.0's outline, twice: the power recovery's check stopped both (16 offenders at 25.16 ps)
+     - +9.82 (flow, 625 ps, before recovery)
+     - 0
+     - +7.80
+     - 13 in the recovery's first incremental route, rerouted
+     - 0
+     - n/a
+   * - release21
+     - clean clone of release 2.1 (recovery with up to ten final rounds), both layouts as the working build, ``make signoff`` at four levels: all four PASS
+     - ``prairie_cmb`` +50.0, +16.0; compact +44.0, +11.6 (sign-off)
+     - 0
+     - +7.7, +8.2 (sign-off)
+     - n/a
+     - 0
+     - 8,709; 8,675
 
 Generated files
 ===============
@@ -411,13 +427,15 @@ Every committed file that a script writes is written again and compared in
 CI: ``design_1600.json`` (``scripts/grade_design.py``), the bench cases in
 ``tests/cases`` (``model/gen_cases.py``) and the survivors' table
 ``formal/survivors/lead_spread.svh`` (``lead_spread.py``) by ``make
-check-generated``, the first CI step, and the fingerprints of both bases
-(``scripts/fingerprint.py``) and the release's scan stitches
-(``flow/release14_scan.txt``, ``scripts/scan_stitch.tcl``) by ``make
-check-generated-layout`` once both layouts are built. Two are not compared,
-because no target builds the layout they come from: the release 1.0 pin table
-``flow/pins_release10.txt`` (``scripts/record_pins.py`` on release 1.0's
-routed DEF) and ``flow/fingerprint_release12.txt`` (release 1.2's base). The
+check-generated``, the first CI step, and the fingerprints of both layouts
+(``scripts/fingerprint.py``) by ``make check-generated-layout`` once both
+layouts are built. Five are not compared, because no target builds the
+layout they come from: the release 1.0 pin table ``flow/pins_release10.txt``
+(``scripts/record_pins.py`` on release 1.0's routed DEF), the fingerprints of
+release 1.2's and release 1.3's bases and of release 2.0's derivative
+(``flow/fingerprint_release12.txt``, ``fingerprint_release13.txt`` and
+``fingerprint_compact20.txt``), and release 1.4's scan stitches
+(``flow/release14_scan.txt``), which commit 721638e compares. The
 hand-off SDCs and views are written into ``build/`` and never committed.
 
 Records
@@ -455,5 +473,9 @@ Records
 - ``release201.rst``: release 2.0.1, the bench's CLEAR sweep corrected for
   any clock ratio, its bad inputs, sign-off at all four levels and CI's
   steps side by side.
-- ``release_notes.rst``: releases 1.1 to 2.0, each with its changes, build,
+- ``release21.rst``: release 2.1, the slave's link reset read through two
+  flops, the sweep that shows the fault and its mend, both views built
+  full-mask, the power recovery's final rounds, and sign-off at all four
+  levels.
+- ``release_notes.rst``: releases 1.1 to 2.1, each with its changes, build,
   figures and open items.
