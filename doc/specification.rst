@@ -1277,7 +1277,8 @@ the derivative into ``build/compact``, and ``make compact-checks`` checks it.
 
 Measured figures in this section come from compact build 2, the second build
 of the derivative in release 2.0, unless release 1.4's base is named, and
-each is given once with its run. Those of release 2.1 are not yet measured.
+each is given once with its run. Those of release 2.1 are in
+``runs/release21.rst``.
 
 Outline
 -------
