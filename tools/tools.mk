@@ -32,6 +32,11 @@ SYNTH_UNITS_RUN = $(SYNTH_ENV) SYNTH_OUT=$(SYNTH_DIR)/units SYNTH_UNITS=1 $(SYNT
 # Generic gates of the slave
 RESET_NETLIST_RUN = env RESET_RTL=$(1) RESET_GATES=$(2) RESET_LIBS="$(SS_LIBS)" $(SYNTH) tools/reset_netlist.tcl
 
+# Generic gates of the whole design: $(call RESET_DESIGN_RUN,FOLDER,GATES) for the folder that holds the RTL
+RESET_DESIGN_RUN = env RESET_TOP=$(TOP) RESET_FILES="$(patsubst rtl/%,$(1)/%,$(RTL_FILES))" \
+                   RESET_PARAMETERS=LANES=$(LANES) RESET_INPUTS="rst_n s_axi_aresetn" \
+                   RESET_GATES=$(2) RESET_LIBS="$(SS_LIBS)" $(SYNTH) tools/reset_netlist.tcl
+
 # EQUIVALENCE
 # The checker refuses paths through links, so it works in the real build folder.
 EQUIV_ENV = env EQUIV_TOP=$(TOP) EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(SS_LIBS)" \
