@@ -123,6 +123,43 @@ reset-split-bad: tests/cases/reset_split_bad.patch
 	done
 	@echo "RESET SPLIT BAD INPUT: the bench failed the slave before the mend on every set but zero, and passed it on zero"
 
+# RESET READS
+# The whole design is synthesized to generic gates. Every register that reads the Q of a reset synchronizer
+# in its D or enable logic must be forced to a constant by that reset, with all its other inputs unknown.
+# The slave before the mend must fail on its response registers, which read the link reset as data.
+RESET_READS_DIR := build/reset_reads
+RESET_READS_BAD := $(RESET_READS_DIR)/bad
+RESET_READS_SOURCES := $(addprefix --source ,u_core_reset.rst u_axi_reset.rst u_link_core_reset.rst u_link_axi_reset.rst)
+RESET_READS_BAD_REGISTERS := s_axi_bvalid s_axi_bresp s_axi_rvalid s_axi_rresp s_axi_rdata waiting_write
+
+.PHONY: reset-reads reset-reads-bad
+
+reset-reads:
+	mkdir -p $(RESET_READS_DIR)
+	rm -f $(RESET_READS_DIR)/$(TOP).gates.v
+	$(call RESET_DESIGN_RUN,rtl,$(RESET_READS_DIR)/$(TOP).gates.v)
+	python3 scripts/reset_reads.py $(RESET_READS_DIR)/$(TOP).gates.v $(RESET_READS_SOURCES) --report $(RESET_READS_DIR)/report.txt
+
+reset-reads-bad: tests/cases/reset_split_bad.patch
+	rm -rf $(RESET_READS_BAD)
+	mkdir -p $(RESET_READS_BAD)
+	cp -r rtl $(RESET_READS_BAD)/
+	patch -s -p1 -d $(RESET_READS_BAD) < $<
+	$(call RESET_DESIGN_RUN,$(RESET_READS_BAD)/rtl,$(RESET_READS_BAD)/$(TOP).gates.v)
+	@log=$(RESET_READS_BAD)/check.log; \
+	python3 scripts/reset_reads.py $(RESET_READS_BAD)/$(TOP).gates.v $(RESET_READS_SOURCES) \
+	  --report $(RESET_READS_BAD)/report.txt > $$log 2>&1; status=$$?; \
+	cat $$log; \
+	if [ $$status -ne 1 ] || [ "$$(tail -n 1 $$log)" != "CHECK FAIL" ]; then \
+	  echo "RESET READS BAD INPUT NOT CAUGHT: the check did not fail on a violation ($$log)"; exit 1; \
+	fi; \
+	for register in $(RESET_READS_BAD_REGISTERS); do \
+	  if ! grep -q "^VIOLATION u_axil_slave\.$$register\( bits\? [0-9,-]*\)\? reads u_link_axi_reset\.rst " $$log; then \
+	    echo "RESET READS BAD INPUT NOT CAUGHT: u_axil_slave.$$register ($$log)"; exit 1; \
+	  fi; \
+	done
+	@echo "RESET READS BAD INPUT: the check failed the slave before the mend on its response registers"
+
 formal:
 	$(MAKE) -f formal/formal.mk formal
 
@@ -460,7 +497,7 @@ test-model:
 test-function:
 	signoff run signoff/prairie_cmb.toml -j $(CI_RTL_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 	$(MAKE) flags-bad
-	$(MAKE) reset-split reset-split-bad
+	$(MAKE) reset-split reset-split-bad reset-reads reset-reads-bad
 
 test-lanes2:
 	$(MAKE) sim-lanes2
