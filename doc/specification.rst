@@ -358,7 +358,9 @@ synchronously, because no ASAP7 scan flop has an asynchronous reset.
   ``rst_link_axi``, which sets it, and every other register of the slave reads
   the retimed copy ``link_down``, so all of them see the reset at one edge, two
   ``s_axi_aclk`` edges after ``rst_link_axi``. The handshake halves in
-  ``s_axi_aclk`` stay on ``rst_link_axi``, which resets them.
+  ``s_axi_aclk`` stay on ``rst_link_axi``, which resets them. No register of
+  the design reads a synchronizer's output as data unless that reset also
+  resets it, which ``make reset-reads`` checks on the generic netlist.
 - ``core_ready`` is a ``clk`` flag, 0 while ``rst_link_core`` lasts and 1
   after, synchronized into ``s_axi_aclk`` by a ``cmb_sync`` that
   ``link_down`` resets. While it reads 0 the slave answers every access with

@@ -92,8 +92,38 @@ unless that reset also resets it was checked on the RTL by reading every use
 of ``rst``, ``rst_core``, ``rst_axi``, ``rst_link_core`` and ``rst_link_axi``
 and by a scan of every ``always_ff`` block for a register that its reset
 branch leaves out. The slave's five terms were the only reads as data. Every
-other use is a synchronous reset of the registers that read it. This was a
-reading of the source, not a structural check of the netlist.
+other use is a synchronous reset of the registers that read it.
+
+The rule is then checked on the whole design's generic netlist, which
+synthesis dumps before mapping (``make reset-reads``). The Q nets of the reset
+synchronizers are the sources. For every flop, SRAM pin and clock gate pin
+whose next-state logic reaches a source, that logic is evaluated in three
+values with the source at 1 and every other input unknown, and a constant
+means the register is reset by it:
+
+.. code-block:: text
+
+   SUMMARY 12170 registers checked (10844 flop bits, 1326 macro and clock gate pins), 354 resets found in cones, 354 reset by them, 0 violations in 0 registers
+   CHECK PASS
+
+On the slave before the change (``make reset-reads-bad``) it fails:
+
+.. code-block:: text
+
+   VIOLATION u_axil_slave.s_axi_bvalid reads u_link_axi_reset.rst as data
+   VIOLATION u_axil_slave.s_axi_rdata bits 0-31 reads u_link_axi_reset.rst as data
+   VIOLATION u_axil_slave.waiting_write reads u_link_axi_reset.rst as data
+   VIOLATION u_request_cdc.src_held bits 0-14 reads u_link_axi_reset.rst as data
+   SUMMARY 12168 registers checked (10842 flop bits, 1326 macro and clock gate pins), 408 resets found in cones, 356 reset by them, 52 violations in 7 registers
+   CHECK FAIL
+
+The other three registers are ``s_axi_bresp``, ``s_axi_rvalid`` and
+``s_axi_rresp``. ``waiting`` read the reset too but was forced to 0 by it, and
+the request crossing's held word read it through its load enable. The check
+runs before mapping, so it does not see the mapped, scanned or routed
+netlist, and three-valued evaluation can only err towards a false violation.
+It was added after the release commit and the CI rehearsal, and CI's function
+step runs it.
 
 Answer times, from the ``FIGURE`` lines of ``make reset-split`` (edges of
 ``s_axi_aclk``, the same for writes and reads):
