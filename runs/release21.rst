@@ -249,6 +249,13 @@ Every project, view and floorplan check that it runs on both layouts passed.
 The four reports are in ``runs/signoff/release21*_make.txt`` and the project
 checks' lines in ``runs/signoff/release21_checks.txt``.
 
+``signoff run --release`` then ran at each level on the same build, each with
+its own output folder, at eight threads, in 57 min for the four. Each gave
+SIGNOFF PASS with 29 checks passed, ``release`` set in its report and nothing
+left out (``runs/signoff/release21.txt``, ``release21_1600.txt``,
+``release21_compact.txt`` and ``release21_compact_1600.txt``).
+``signoff/pending`` does not exist.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30

@@ -950,7 +950,10 @@ six threads, came out byte for byte those of the working build
 signoff`` at eight threads gave SIGNOFF PASS at ``prairie_cmb``,
 ``prairie_cmb_1600``, ``prairie_cmb_compact`` and
 ``prairie_cmb_compact_1600``, 29 checks each, and every project, view and
-floorplan check of both layouts passed (``runs/signoff/release21*.txt``).
+floorplan check of both layouts passed. ``signoff run --release`` at each
+level on the same build gave SIGNOFF PASS at all four
+(``runs/signoff/release21*.txt``). CI was rehearsed in a clean clone of
+1890344 with an empty ``HOME``: 9 of 9 steps passed in 29 min 58 s.
 
 Figures
 -------

@@ -419,6 +419,14 @@ the router's violations, and area is the placed standard-cell area.
      - n/a
      - 0
      - 8,709; 8,675
+   * - release21
+     - sign-off ``--release`` at four levels: all four PASS
+     - as above
+     - 0
+     - as above
+     - n/a
+     - 0
+     - 8,709; 8,675
 
 Generated files
 ===============
