@@ -344,3 +344,39 @@ the release build's project checks:
 It took 29 min 58 s. ``test-routed`` took 1,271 s against 1,041 s in the
 rehearsal of release 2.0.1, which ran alone. The build folder peaked at
 5.7 GB and memory at 35 GB, and the free-space check saw 102.9 GB free.
+
+The final rehearsal ran on commit 783a5f9, which adds the reset-reads check
+to CI's function step, alone on the machine, again in a new clone with an
+empty ``HOME``:
+
+.. code-block:: text
+
+   step             result  start (s)  time (s)
+   test-generated   passed          0         9
+   test-layout      passed          0       340
+   test-model       passed          9         2
+   test-function    passed         11       290
+   test-lanes2      passed        301         4
+   test-early       passed        340       201
+   test-equiv       passed        340       153
+   test-floorplan   passed        340        81
+   test-routed      passed        340       928
+   test: 9 passed, 0 failed
+
+It took 21 min 11 s. The build folder peaked at 5.7 GB and memory at 32 GB.
+
+What was not run
+================
+
+- ``make formal``, ``make model`` and ``make survivors`` cover modules that
+  release 2.1 did not change and were not run.
+- No seeded DRC runs were made beyond sign-off's own ``drc`` on either
+  layout.
+- The hold delay cells of the scan stitches were not counted or sorted by
+  cause on either layout.
+- The project's own equivalence checker was not tried on the routed
+  netlists. CI's ``make equiv`` proves the synthesized netlist, and
+  sign-off's ``rtl`` and ``equiv`` checks prove the routed ones.
+- No bench run measures the ``s_axi_aclk`` edges from reset release to the
+  first forwarded access.
+
