@@ -160,6 +160,65 @@ reset-reads-bad: tests/cases/reset_split_bad.patch
 	done
 	@echo "RESET READS BAD INPUT: the check failed the slave before the mend on its response registers"
 
+# SYNCHRONIZER RULE
+# The whole design is synthesized to generic gates. No register outside the synchronizer wrappers may read
+# another clock's register, except a held word loaded under a synchronized enable, nor an asynchronous reset
+# input, nor read a reset synchronizer's output other than as a reset, nor copy that output into other
+# logic. The power recovery's kept-cell patterns must match exactly the wrappers' flops. The bad inputs are
+# the slave of release 2.1, whose link reset synchronizer was written in line, a handshake whose held word
+# is loaded under an enable that reads the other clock, and layout settings that leave out the second
+# stage's pattern.
+SYNC_RULE_DIR := build/sync_rule
+SYNC_RULE_BAD := $(SYNC_RULE_DIR)/bad
+SYNC_RULE_ARGS = --wrapper cmb_sync --wrapper cmb_reset_sync --async-input rst_n --async-input s_axi_aresetn
+
+.PHONY: sync-rule sync-rule-bad
+
+sync-rule:
+	mkdir -p $(SYNC_RULE_DIR)
+	rm -f $(SYNC_RULE_DIR)/$(TOP).gates.v
+	$(call RESET_DESIGN_RUN,rtl,$(SYNC_RULE_DIR)/$(TOP).gates.v)
+	python3 scripts/sync_rule.py $(SYNC_RULE_DIR)/$(TOP).gates.v $(addprefix --rtl ,$(RTL_FILES)) \
+	  $(SYNC_RULE_ARGS) --settings flow/settings.tcl
+
+sync-rule-bad: tests/cases/sync_rule_bad.patch sync-rule
+	rm -rf $(SYNC_RULE_BAD)
+	mkdir -p $(SYNC_RULE_BAD)
+	cp -r rtl $(SYNC_RULE_BAD)/
+	patch -s -p1 -d $(SYNC_RULE_BAD) < $<
+	$(call RESET_DESIGN_RUN,$(SYNC_RULE_BAD)/rtl,$(SYNC_RULE_BAD)/$(TOP).gates.v)
+	@log=$(SYNC_RULE_BAD)/rtl.log; \
+	python3 scripts/sync_rule.py $(SYNC_RULE_BAD)/$(TOP).gates.v \
+	  $(addprefix --rtl $(SYNC_RULE_BAD)/,$(RTL_FILES)) $(SYNC_RULE_ARGS) --settings flow/settings.tcl > $$log 2>&1; \
+	status=$$?; cat $$log; \
+	if [ $$status -ne 1 ] || [ "$$(tail -n 1 $$log)" != "CHECK FAIL" ] || \
+	   ! grep -q '^VIOLATION u_axil_slave\.link_meta copies u_link_axi_reset\.rst, .* read it: u_axil_slave\.link_down$$' $$log; then \
+	  echo "SYNC RULE BAD INPUT NOT CAUGHT: the slave of release 2.1 ($$log)"; exit 1; \
+	fi
+	rm -rf $(SYNC_RULE_BAD)/rtl
+	cp -r rtl $(SYNC_RULE_BAD)/
+	patch -s -p1 -d $(SYNC_RULE_BAD) < tests/cases/sync_rule_cross_bad.patch
+	$(call RESET_DESIGN_RUN,$(SYNC_RULE_BAD)/rtl,$(SYNC_RULE_BAD)/$(TOP).cross.gates.v)
+	@log=$(SYNC_RULE_BAD)/cross.log; \
+	python3 scripts/sync_rule.py $(SYNC_RULE_BAD)/$(TOP).cross.gates.v \
+	  $(addprefix --rtl $(SYNC_RULE_BAD)/,$(RTL_FILES)) $(SYNC_RULE_ARGS) --settings flow/settings.tcl > $$log 2>&1; \
+	status=$$?; cat $$log; \
+	if [ $$status -ne 1 ] || [ "$$(tail -n 1 $$log)" != "CHECK FAIL" ] || \
+	   ! grep -q '^VIOLATION u_request_cdc\.dst_data\[0\] (clk) reads a register of s_axi_aclk outside a synchronizer$$' $$log; then \
+	  echo "SYNC RULE BAD INPUT NOT CAUGHT: a held word loaded under an enable of the other clock ($$log)"; exit 1; \
+	fi
+	sed 's/ \*\.out_sync\$$\*//' flow/settings.tcl > $(SYNC_RULE_BAD)/settings.tcl
+	@! cmp -s flow/settings.tcl $(SYNC_RULE_BAD)/settings.tcl || { echo "SYNC RULE BAD INPUT: the settings did not change"; exit 1; }
+	@log=$(SYNC_RULE_BAD)/settings.log; \
+	python3 scripts/sync_rule.py $(SYNC_RULE_DIR)/$(TOP).gates.v $(addprefix --rtl ,$(RTL_FILES)) \
+	  $(SYNC_RULE_ARGS) --settings $(SYNC_RULE_BAD)/settings.tcl > $$log 2>&1; \
+	status=$$?; cat $$log; \
+	if [ $$status -ne 1 ] || [ "$$(tail -n 1 $$log)" != "CHECK FAIL" ] || \
+	   ! grep -q '^VIOLATION u_axil_slave\.u_link_sync\.out_sync.* no kept-cell pattern' $$log; then \
+	  echo "SYNC RULE BAD INPUT NOT CAUGHT: settings without the second stage's pattern ($$log)"; exit 1; \
+	fi
+	@echo "SYNC RULE BAD INPUT: the check failed the slave of release 2.1, the handshake with an enable of the other clock and the settings without a pattern"
+
 formal:
 	$(MAKE) -f formal/formal.mk formal
 
@@ -497,7 +556,7 @@ test-model:
 test-function:
 	signoff run signoff/prairie_cmb.toml -j $(CI_RTL_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/ci-function
 	$(MAKE) flags-bad
-	$(MAKE) reset-split reset-split-bad reset-reads reset-reads-bad
+	$(MAKE) reset-split reset-split-bad reset-reads reset-reads-bad sync-rule-bad
 
 test-lanes2:
 	$(MAKE) sim-lanes2

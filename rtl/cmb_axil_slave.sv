@@ -38,22 +38,18 @@ module cmb_axil_slave (
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   // LINK RESET
-  // The link reset is asserted asynchronously. Only link_meta samples it, and it sets link_meta as a reset
-  // does. Every other register reads the retimed copy link_down, so all of them see the reset at one edge.
-  logic link_meta;
+  // The link reset is asserted asynchronously, so a synchronizer retimes it. Every other register reads
+  // the retimed copy link_down, so all of them see the reset at one edge.
   logic link_down;
 
-  always_ff @(posedge clk) begin
-    if (rst_link) begin
-      link_meta <= 1'b1;
-    end else begin
-      link_meta <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    link_down <= link_meta;
-  end
+  cmb_sync #(
+    .WIDTH(1)
+  ) u_link_sync (
+    .clk     (clk),
+    .rst     (1'b0),
+    .in_async(rst_link),
+    .out_sync(link_down)
+  );
 
   // CORE READY
   logic core_ready_sync;
