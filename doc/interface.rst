@@ -467,11 +467,13 @@ reset.
 - Either reset drops an access in flight on both sides of the clock crossing.
   A write in flight either took effect before the reset reached the core or
   never does, and it never takes effect after the reset.
-- While the core is in reset, or not yet seen ready after either reset, the
-  slave answers every access with SLVERR and no effect, and ``s_axi_bvalid``
-  or ``s_axi_rvalid`` is sampled high at the first ``s_axi_aclk`` edge after
-  the handshake.
-- An access that was waiting for the core when ``rst_n`` fell is answered
+- From the third ``s_axi_aclk`` edge after ``rst_n`` falls (the fourth where
+  the fall comes too close before an edge to be seen at it), or not yet seen
+  ready after either reset, the slave answers every access with SLVERR and
+  no effect, and ``s_axi_bvalid`` or ``s_axi_rvalid`` is sampled high at the
+  first ``s_axi_aclk`` edge after the handshake.
+- An access that was waiting for the core when ``rst_n`` fell, or that was
+  accepted at an earlier edge while the core was seen ready, is answered
   exactly once, with SLVERR unless the core's answer reached the slave first.
   ``s_axi_bvalid`` or ``s_axi_rvalid`` is then first sampled high at the fourth
   ``s_axi_aclk`` edge after ``rst_n`` falls, or at the fifth where the fall

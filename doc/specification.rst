@@ -351,22 +351,36 @@ synchronously, because no ASAP7 scan flop has an asynchronous reset.
   ``s_axi_aclk``. Both assert as soon as either pin is low and clear both
   halves of both handshakes, so a request or answer in flight is dropped on
   both sides whichever reset it was.
-- The slave reads ``rst_link_axi`` only through two flops of its own. Its
-  wait and response registers are not reset by the link reset, and an
-  asynchronous assertion could reach their D pins on both sides of one edge,
-  leaving a waiting access with no response or two. ``link_meta`` samples
-  ``rst_link_axi``, which sets it, and every other register of the slave reads
-  the retimed copy ``link_down``, so all of them see the reset at one edge, two
-  ``s_axi_aclk`` edges after ``rst_link_axi``. The handshake halves in
-  ``s_axi_aclk`` stay on ``rst_link_axi``, which resets them. No register of
-  the design reads a synchronizer's output as data unless that reset also
-  resets it, which ``make reset-reads`` checks on the generic netlist.
+- The slave reads ``rst_link_axi`` only through a synchronizer of its own,
+  the ``cmb_sync`` instance ``u_link_sync`` with its reset tied low. Its wait
+  and response registers are not reset by the link reset, and an asynchronous
+  assertion could reach their D pins on both sides of one edge, leaving a
+  waiting access with no response or two. Every other register of the slave
+  reads the synchronizer's output ``link_down``, so all of them see the reset
+  at one edge, two ``s_axi_aclk`` edges after ``rst_link_axi``. The handshake
+  halves in ``s_axi_aclk`` stay on ``rst_link_axi``, which resets them. No
+  register of the design reads a synchronizer's output as data unless that
+  reset also resets it, which ``make reset-reads`` checks on the generic
+  netlist. No register outside ``cmb_sync`` and ``cmb_reset_sync`` samples
+  another clock's register, other than a handshake's held word under its
+  synchronized enable, or copies a reset synchronizer's output for any
+  register but a synchronizer's first stage, and the layout flow's synchronizer patterns match exactly the
+  wrappers' flops, which ``make sync-rule`` checks on the same netlist.
 - ``core_ready`` is a ``clk`` flag, 0 while ``rst_link_core`` lasts and 1
   after, synchronized into ``s_axi_aclk`` by a ``cmb_sync`` that
   ``link_down`` resets. While it reads 0 the slave answers every access with
   SLVERR and no effect, and an access that waits when ``link_down`` rises is
   answered SLVERR at the next edge. No access is forwarded until the core is
   seen ready again.
+- When ``rst_n`` falls alone, ``link_down`` is first sampled high at the third
+  ``s_axi_aclk`` edge after the fall, or the fourth where the fall comes too
+  close before an edge to be seen at it. Until then the slave still sees the
+  core ready, so an access accepted at an earlier edge is forwarded into the
+  request handshake, which ``rst_link_axi`` already holds in reset, and waits.
+  It is answered SLVERR together with an access that was already waiting, with
+  ``s_axi_bvalid`` or ``s_axi_rvalid`` first sampled high at the fourth edge
+  after the fall (the fifth). From the third edge (the fourth) every access is
+  refused at once (interface document, section Resets).
 
 What each reset alone does:
 
@@ -949,6 +963,14 @@ around any endpoint or slew that the extraction moved past its limit. The step r
 what it changed, the slack by path group before and after, and the power it
 saved.
 
+The step leaves SRAMs, taps and ties, the clock network, port cells and the
+synchronizer flops as they are. A synchronizer flop keeps its threshold
+flavor, since a slower flop resolves metastability more slowly. The step
+finds those flops by the wrappers' register names, with the patterns
+``recover_kept_cells`` in ``flow/settings.tcl``, and ``make sync-rule``
+checks that the patterns match every flop of ``cmb_sync`` and
+``cmb_reset_sync`` in the generic netlist and no other flop.
+
 Spare cells and metal-only ECO
 ==============================
 
@@ -1136,10 +1158,10 @@ reads 0x02 (``ID`` 0x434D0204 at four lanes). A full-mask base returns to
 
 The testbench expects 0x02, and this specification gives 0x02 to the
 full-mask builds that followed release 1.4. Release 2.0's compact derivative
-and both views of release 2.1 read 0x02, so ``ID`` cannot tell release 2.1
-from release 2.0 on silicon, nor one view from the other. Metal revisions come
-from one sequence across both views, and the next metal-only release of either
-takes 0x03. The register is specified in the interface document (Prairie-CMB
+and both views of releases 2.1 and 2.2 read 0x02, so ``ID`` cannot tell
+releases 2.2, 2.1 and 2.0 apart on silicon, nor one view from the other.
+Metal revisions come from one sequence across both views, and the next
+metal-only release of either takes 0x03. The register is specified in the interface document (Prairie-CMB
 interface, section Registers).
 
 Base fingerprint
@@ -1149,14 +1171,15 @@ Base fingerprint
 each placement row of every instance's master, location, orientation and
 status (fill, decap and taps included), the count of instances by master and
 the die area. Each fingerprint is generated by that script and committed.
-The layouts of release 2.1 have ``flow/fingerprint_release21.txt``
-(``prairie_cmb``) and ``flow/fingerprint_compact21.txt``
+The layouts of release 2.2 have ``flow/fingerprint_release22.txt``
+(``prairie_cmb``) and ``flow/fingerprint_compact22.txt``
 (``prairie_cmb_compact``), and ``make check-generated-layout`` writes both
 again from the routed layouts and compares them. The fingerprints of earlier
 bases stay as records (``flow/fingerprint_release12.txt``,
-``flow/fingerprint_release13.txt`` and ``flow/fingerprint_compact20.txt``).
+``flow/fingerprint_release13.txt``, ``flow/fingerprint_compact20.txt``,
+``flow/fingerprint_release21.txt`` and ``flow/fingerprint_compact21.txt``).
 The metal-only stage stops on a base whose fingerprint differs, so a later
-metal-only release checks its base against the release 2.1 fingerprint of
+metal-only release checks its base against the release 2.2 fingerprint of
 its view and is built on, and frozen against, the layout that was released.
 
 Metal-only ECO
@@ -1181,7 +1204,7 @@ Metal-only ECO
 A metal-only build is signed off under the locked limits of its grade, with
 a ``[frozen]`` check against the base's routed DEF that keeps base layers,
 pins and outline. Release 1.4 was signed off this way. Both views of release
-2.1 are full-mask, so their configurations (``signoff/prairie_cmb.toml``,
+2.2 are full-mask, so their configurations (``signoff/prairie_cmb.toml``,
 ``signoff/prairie_cmb_1600.toml`` and the two compact ones) hold no
 ``[frozen]`` check. ``make check-spares`` reads a change list when one is named
 (``CHANGES``), and the spares that it uses are exempt from the tie and output
@@ -1194,7 +1217,7 @@ holds both cases, so the test changes are retired.
 
 The stage (``flow/eco_metal.tcl``, ``flow/eco_metal_route.tcl`` and
 ``scripts/eco_metal_nets.py``) stays in the tree, but no make target or CI
-step of release 2.1 runs it. It runs at commit 721638e, where ``make gds``
+step of release 2.2 runs it. It runs at commit 721638e, where ``make gds``
 builds release 1.4 with it and ``make metal-bad`` gives it its two bad inputs
 (a change list that resizes a cell, a base with one cell moved).
 
@@ -1204,8 +1227,9 @@ Functional metal-only release
 Release 1.4 added the sticky drop flags ``FILL_DROPPED`` and
 ``DESC_DROPPED`` (``STATUS`` bits 10 and 11, Prairie-CMB interface, section
 Registers) as a metal-only release of release 1.3. ``rtl/``, the model, the
-bench and ``design.json`` hold release 1.4's function, and release 2.1 adds
-only the slave's link reset change to the RTL (section Release 2.1). The
+bench and ``design.json`` hold release 1.4's function, and releases 2.1 and
+2.2 add only the slave's link reset change to the RTL (section Releases 2.1
+and 2.2). The
 change lists below stay in the tree with the stage.
 
 Base
@@ -1279,8 +1303,8 @@ the derivative into ``build/compact``, and ``make compact-checks`` checks it.
 
 Measured figures in this section come from compact build 2, the second build
 of the derivative in release 2.0, unless release 1.4's base is named, and
-each is given once with its run. Those of release 2.1 are in
-``runs/release21.rst``.
+each is given once with its run. Those of release 2.2 are in
+``runs/release22.rst``.
 
 Outline
 -------
@@ -1499,16 +1523,21 @@ one layout is signed off at both grades, at 1.5 GHz under
 ``make signoff`` covers these two levels and the two of the ``prairie_cmb``
 view.
 
-Release 2.1
-===========
+Releases 2.1 and 2.2
+====================
 
-Release 2.1 changes the RTL in one place. The AXI4-Lite slave reads the link
-reset only through two flops of its own (``link_meta``, ``link_down``), so
-that a waiting access is answered exactly once whatever the reset's phase
-against ``s_axi_aclk`` (section Clocks and resets). The rest of the RTL is
-release 2.0's, which has release 1.4's function.
+Release 2.1 changed the RTL in one place. The AXI4-Lite slave reads the link
+reset only through a two-flop synchronizer of its own, so that a waiting
+access is answered exactly once whatever the reset's phase against
+``s_axi_aclk`` (section Clocks and resets). Release 2.2 puts that
+synchronizer behind the ``cmb_sync`` wrapper (``u_link_sync``), so that the
+layout flow's synchronizer rules find its two flops and the power recovery
+keeps their threshold flavor (section Power recovery). Function and cycle
+counts are release 2.1's. The rest of the RTL is release 2.0's, which has
+release 1.4's function.
 
-Both views are full-mask builds of this RTL from the same stage scripts.
+Both views are full-mask builds of release 2.2's RTL from the same stage
+scripts, in release 2.1's outlines, pins and grids.
 
 .. list-table::
    :header-rows: 1
@@ -1536,8 +1565,8 @@ in both views by the rule of section Clusters, and no metal-only change uses
 them.
 
 ``ID`` stays 0x434D0204 at four lanes. Both views read metal revision 0x02,
-which the testbench expects, so ``ID`` cannot tell release 2.1 from release
-2.0 on silicon (section Revision field). The next metal-only release of
+which the testbench expects, so ``ID`` cannot tell releases 2.2, 2.1 and
+2.0 apart on silicon (section Revision field). The next metal-only release of
 either view takes 0x03.
 
 The metal-only stage and release 1.4's change lists
@@ -1545,8 +1574,8 @@ The metal-only stage and release 1.4's change lists
 but are not part of the build or CI. They run at commit 721638e, with the
 release 1.3 base build (``make base``, from release commit 5f2da9f) and
 ``make metal-bad`` (section Metal-only ECO). The fingerprints of the two new
-layouts are ``flow/fingerprint_release21.txt`` and
-``flow/fingerprint_compact21.txt``, which ``make check-generated-layout``
+layouts are ``flow/fingerprint_release22.txt`` and
+``flow/fingerprint_compact22.txt``, which ``make check-generated-layout``
 checks, and a later metal-only release checks its base against them.
 
 The power recovery's final rounds take back every changed cell that misses a
