@@ -433,8 +433,8 @@ check-generated:
 
 # The fingerprints of both layouts' base layers are written from the routed layouts. A later
 # metal-only release checks its base against them.
-FINGERPRINT := flow/fingerprint_release21.txt
-COMPACT_FINGERPRINT := flow/fingerprint_compact21.txt
+FINGERPRINT := flow/fingerprint_release22.txt
+COMPACT_FINGERPRINT := flow/fingerprint_compact22.txt
 check-generated-layout: gds compact-gds
 	mkdir -p $(GENERATED)
 	python3 scripts/fingerprint.py write $(FLOW_BUILD)/6_final.def $(GENERATED)/$(notdir $(FINGERPRINT))
@@ -486,11 +486,13 @@ early: full-place compact-place
 	signoff run signoff/prairie_cmb_compact_1600.toml --early $(COMPACT_BUILD)/3_place.def --out build/signoff/early-compact-1600
 
 # Both views at both grades, each level into its own folder (build/signoff/NAME).
+# SIGNOFF_FLAGS=--release holds every level to the release bars.
+SIGNOFF_FLAGS ?=
 signoff: gds compact-gds synth
-	signoff run signoff/prairie_cmb.toml -j $(THREADS)
-	signoff run signoff/prairie_cmb_1600.toml -j $(THREADS)
-	signoff run signoff/prairie_cmb_compact.toml -j $(THREADS)
-	signoff run signoff/prairie_cmb_compact_1600.toml -j $(THREADS)
+	signoff run signoff/prairie_cmb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/prairie_cmb_1600.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/prairie_cmb_compact.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/prairie_cmb_compact_1600.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) checks views
 	$(MAKE) check-models check-lef check-sdc
 	$(MAKE) compact-checks compact-views
