@@ -61,9 +61,9 @@ Scan chains
 Each ``clk`` chain holds the flops of one vertical stripe of the core and
 takes one root clock branch after the other. The order is that of the view's
 routed netlist (``prairie_cmb.v`` or ``prairie_cmb_compact.v``), which the
-chip's test patterns must follow. Both views of release 2.1 are stitched by
+chip's test patterns must follow. Both views of release 2.2 are stitched by
 the layout flow in their own builds, so the patterns must come from release
-2.1's netlists. Every flop of the RTL is on a chain except the eight flops of
+2.2's netlists. Every flop of the RTL is on a chain except the eight flops of
 the four reset synchronizers, and the spare flops are on none.
 
 .. list-table::
@@ -83,7 +83,7 @@ the four reset synchronizers, and the spare flops are on none.
      - 10,916 flops
      - 10,916 flops
 
-The figures are those of release 2.1 (run ``release21``), from the chain and
+The figures are those of release 2.2 (run ``release22``), from the chain and
 scan checks that ``make checks`` and ``make compact-checks`` run on each
 view's routed layout. A chain of odd length inverts its data.
 
@@ -98,8 +98,8 @@ Power
   the chip's M8 and M9 grid is the chip's own budget and comes on top.
 - Idle instances (attention layers) stop their pipelines with four root clock
   gates. The SRAMs stay clocked with chip enable low.
-- For the chip's power budget, the ``prairie_cmb`` view of release 2.1
-  draws the figures below at the typical corner (run ``release21``). The SRAM
+- For the chip's power budget, the ``prairie_cmb`` view of release 2.2
+  draws the figures below at the typical corner (run ``release22``). The SRAM
   figures are the specification's allowance of 2 mW (2.14 mW at 1.6 GHz) per
   SRAM over its typical-only Liberty, so they are estimates.
 
@@ -111,14 +111,14 @@ Power
        - 1.5 GHz
        - 1.6 GHz
      * - standard cells on the workload, power check
-       - 50.51 mW
-       - 53.88 mW
+       - 50.53 mW
+       - 53.91 mW
      * - standard cells on the workload, sign-off
-       - 50.15 mW
-       - 53.49 mW
+       - 50.19 mW
+       - 53.53 mW
      * - standard cells, idle
-       - 4.44 mW
-       - 4.72 mW
+       - 4.19 mW
+       - 4.46 mW
      * - total on the workload, sign-off, SRAMs included
        - 149.2 mW
        - 159.2 mW
@@ -130,7 +130,7 @@ Power
 Hand-off views
 ==============
 
-Release 2.1 hands off two physical views of ``prairie_cmb``, both full-mask
+Release 2.2 hands off two physical views of ``prairie_cmb``, both full-mask
 builds of the same RTL. ``prairie_cmb`` has release 1.0's outline (158.328 by
 197.910 um) with every pin at release 1.0's place, and
 ``prairie_cmb_compact`` has the compact derivative's outline (section Compact
@@ -194,8 +194,8 @@ the port registers at SS and FF. Sign-off picks that pin again in each
 session, so its budgets can differ from the SDC's by the few picoseconds
 between two such registers. ``make check-sdc`` allows a path from an input or
 to an output that difference, measured between the two pins, on top of
-0.5 ps. On the ``prairie_cmb`` layout of release 2.1 the core clock's two pins
-lie 0.34 ps apart at SS and 1.14 ps at FF (run ``release21``).
+0.5 ps. On the ``prairie_cmb`` layout of release 2.2 the core clock's two pins
+lie 2.16 ps apart at SS and 1.15 ps at FF (run ``release22``).
 
 Shift mode holds ``scan_en`` high. The shift SDCs hold it at the ``SE`` pin of
 every scan flop rather than at the port, leave the ``SE`` pins of the four
@@ -225,12 +225,12 @@ base (Prairie-CMB interface, section Registers). Release 1.4 was a metal-only
 release on the release 1.3 base, read 0x02 and added the ``STATUS`` flags
 ``FILL_DROPPED`` and ``DESC_DROPPED``.
 
-Release 2.1 holds no metal-only layout. Both of its views are full-mask
-builds and read metal revision 0x02, as both views of release 2.0 did, so
-``ID`` cannot tell release 2.1 from release 2.0, and the chip's records must
+Release 2.2 holds no metal-only layout. Both of its views are full-mask
+builds and read metal revision 0x02, as both views of releases 2.1 and 2.0
+did, so ``ID`` cannot tell these releases apart, and the chip's records must
 say which release and view it holds. Spare cells are placed in both views.
 The next metal-only release of either view takes 0x03 and is built on that
-view's release 2.1 layout. After such a release the chip team reads ``ID``
+view's release 2.2 layout. After such a release the chip team reads ``ID``
 from each instance to tell which layout it carries. ``ID[31:16]`` and
 ``ID[7:0]`` keep their meaning.
 

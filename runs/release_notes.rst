@@ -4,7 +4,7 @@ Release notes
 
 Prairie-CMB has been released in release 1.0's outline as ``prairie_cmb``
 since release 1.0, and from release 2.0 also as the compact derivative,
-``prairie_cmb_compact``. The releases from 1.1 to 2.1 follow, oldest first.
+``prairie_cmb_compact``. The releases from 1.1 to 2.2 follow, oldest first.
 Each names its release commit and the run whose figures it gives, and keeps
 the open items and caveats that it carried. Release 1.0 is recorded in
 ``runs/release.rst``, and every run named here has a row in ``runs/runs.rst``.
@@ -1000,3 +1000,97 @@ spare buffer on the CLEAR decode. Two rest on the RTL and stay: that the
 local gates move no cycle rests on the bench, and no test reaches the high
 bit of the fill-drop counter (``u_csr.fill_drops[22]``). Neither was looked
 at again for release 2.1.
+
+Release 2.2
+===========
+
+Changes
+-------
+
+Release 2.2 puts the AXI4-Lite slave's link reset synchronizer behind the
+``cmb_sync`` wrapper. Release 2.1 had written it in line as ``link_meta`` and
+``link_down``, which the layout flow's synchronizer patterns did not match,
+so the power recovery took both flops as candidates for a higher threshold
+and moved both from LVT to RVT, against its rule that synchronizer flops keep
+their flavor. They are now the ``cmb_sync`` instance ``u_link_sync``, with the
+same function and cycle counts, and the recovery keeps them in LVT with the
+other 14 synchronizer flops. ``make sync-rule`` checks the whole design's
+generic netlist for registers outside the wrappers that sample another clock
+or copy an asynchronous reset, and matches the recovery's patterns against
+the wrappers' flops. ``make sync-rule-bad`` must fail on release 2.1's slave,
+on a handshake whose held word loads under an enable of the other clock and
+on settings without a pattern. CI runs both.
+
+The interface document gives the SLVERR time of an access accepted in the
+first two ``s_axi_aclk`` edges after ``rst_n`` falls alone: the slave still
+sees the core ready, forwards it, and answers it with the waiting accesses at
+the fourth edge after the fall (the fifth where the fall comes too close
+before an edge). The refusal at the first edge after the handshake holds from
+the third edge after the fall (the fourth). The specification's section
+Clocks and resets gives the same times, and the RTL's behaviour is unchanged.
+
+Both views are new full-mask builds of this RTL in release 2.1's outlines,
+pins and grids, with new fingerprints. The sign-off record
+(``runs/signoff.csv``) was renewed at all four levels, since the new
+``prairie_cmb`` layout's wire length lay 4% under the recorded figure.
+
+Release build
+-------------
+
+Release commit b8a31a1, run ``release22`` (``runs/release22.rst``). Commit
+6fd7eb5 was cloned with an empty ``build/``, and both layouts, built side by
+side at six threads, came out byte for byte those of the working build
+(``prairie_cmb`` DEF ``ce8d9fdf...``, compact DEF ``af64bffa...``). The first
+sign-off at the release bars stopped at the record check, and the record was
+renewed with ``--record`` at all four levels (b8a31a1). ``make signoff
+SIGNOFF_FLAGS=--release`` in the clone brought to b8a31a1 gave SIGNOFF PASS
+at ``prairie_cmb``, ``prairie_cmb_1600``, ``prairie_cmb_compact`` and
+``prairie_cmb_compact_1600``, 28 checks each with ``release`` set, and every
+project, view and floorplan check of both layouts passed. The lock check,
+not applicable in the clone, passed at all four levels from the working tree
+(``runs/signoff/release22*.txt``). CI was rehearsed in a clean clone of
+b8a31a1 with an empty ``HOME``: 9 of 9 steps passed in 17 min 37 s.
+
+Figures
+-------
+
+The figures of both views at both grades are in the README's table, from run
+``release22`` on commit b8a31a1. Against release 2.1 (run ``release21``), at
+1.5 GHz and then 1.6 GHz:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - ``prairie_cmb``, 2.1 to 2.2
+     - ``prairie_cmb_compact``, 2.1 to 2.2
+   * - setup at SS
+     - +50.0 to +38.7 ps, +16.0 to +11.1 ps
+     - +44.0 to +46.1 ps, +11.6 to +11.1 ps
+   * - hold at FF
+     - +7.7 to +7.2 ps
+     - +8.2 to +6.8 ps
+   * - standard-cell power on the workload (check-power)
+     - 50.51 to 50.53 mW, 53.88 to 53.91 mW
+     - 49.95 to 50.10 mW, 53.29 to 53.45 mW
+   * - static IR drop, worst rail
+     - 1.60% to 1.55%, 1.71% to 1.65%
+     - 1.79% to 1.56%, 1.91% to 1.67%
+   * - placed cells, area
+     - 55,934 to 55,651, 8,709 to 8,675 um\ :sup:`2`
+     - 55,825 to 55,545, 8,675 to 8,680 um\ :sup:`2`
+   * - clock insertion, derated pair bound (SS)
+     - 222.3 to 224.2 ps, 48.1 to 50.2 ps
+     - 209.3 to 221.3 ps, 47.4 to 52.5 ps
+   * - spares
+     - 716 in 38 clusters, none used
+     - 680 to 676 in 35 clusters, none used
+
+Open items and caveats
+----------------------
+
+The README lists what is open. The two caveats of release 1.4.1 that rest on
+the RTL stay: that the local gates move no cycle rests on the bench, and no
+test reaches the high bit of the fill-drop counter
+(``u_csr.fill_drops[22]``). Neither was looked at again for release 2.2.

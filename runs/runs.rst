@@ -427,6 +427,30 @@ the router's violations, and area is the placed standard-cell area.
      - n/a
      - 0
      - 8,709; 8,675
+   * - full22
+     - release 2.1's ``prairie_cmb`` rebuilt from 133263d: DEF byte for byte release 2.1's; the recovery moved ``link_meta`` and ``link_down`` from LVT to RVT
+     - n/a
+     - 0
+     - +8.85 (recovery check)
+     - n/a
+     - 0
+     - n/a
+   * - release22
+     - clean clone of release 2.2's RTL (``u_link_sync``), both layouts as the working build; ``--release`` stopped on the record (wire length 4% under); ``--record`` at four levels
+     - ``prairie_cmb`` +38.7, +11.1; compact +46.1, +11.1 (sign-off)
+     - 0
+     - +7.2, +6.8 (sign-off)
+     - n/a
+     - 0
+     - 8,675; 8,680
+   * - release22
+     - ``make signoff SIGNOFF_FLAGS=--release`` on b8a31a1 at four levels: all four PASS, every project check passed
+     - as above
+     - 0
+     - as above
+     - n/a
+     - 0
+     - 8,675; 8,680
 
 Generated files
 ===============
@@ -485,5 +509,9 @@ Records
   flops, the sweep that shows the fault and its mend, both views built
   full-mask, the power recovery's final rounds, and sign-off at all four
   levels.
-- ``release_notes.rst``: releases 1.1 to 2.1, each with its changes, build,
+- ``release22.rst``: release 2.2, the slave's link reset synchronizer behind
+  ``cmb_sync``, what release 2.1's recovery did to the two flops, the
+  synchronizer rule check, both views built full-mask, the record renewed,
+  and sign-off at all four levels.
+- ``release_notes.rst``: releases 1.1 to 2.2, each with its changes, build,
   figures and open items.
